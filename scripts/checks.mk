@@ -166,7 +166,7 @@ test-flat-timing: $(FLAT_TEST_TILE_ODB) $(FLAT_TEST_TOP_NETLIST)
 TARGETS_CASES := $(TARGETS)/cases
 TARGETS_TEST_TILE_ODB ?= $(TILE)/3_place.odb
 TARGETS_TEST_TOP_ODB ?= $(TOP)/3_place.odb
-TARGETS_TEST_VIEWS ?= $(TOP)/place_views
+TARGETS_TEST_VIEWS ?= $(TOP)/early_views
 
 test-targets: test-targets-tile test-targets-top
 

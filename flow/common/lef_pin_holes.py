@@ -51,6 +51,8 @@ def main():
     parser.add_argument("--macro", required=True)
     parser.add_argument("--margin", type=float, required=True, help="um around each signal pin")
     parser.add_argument("--adjacent", action="store_true", help="cut the layers above and below the pin too")
+    parser.add_argument("--outline", action="store_true",
+                        help="obstruct the whole outline on every layer that has an obstruction")
     parser.add_argument("--rail-margin", type=float, default=0.0,
                         help="um that supply pin shapes keep from each signal pin on its layer")
     args = parser.parse_args()
@@ -105,6 +107,16 @@ def main():
             obstructions[layer].append(parse_rect(text))
         elif text:
             sys.exit(f"FAIL unread line in the OBS of {args.macro}: {text}")
+
+    # The bloated obstruction ends where the block's own shapes end, which
+    # moves between its stages, so an abstract that must not change with the
+    # stage it was written from covers the whole outline
+    if args.outline:
+        size = next((re.findall(r"\d+(?:\.\d+)?", line) for line in lines[begin:end] if line.strip().startswith("SIZE ")), None)
+        if not size:
+            sys.exit(f"FAIL {args.macro} has no SIZE")
+        outline = (0.0, 0.0, float(size[0]), float(size[1]))
+        obstructions = {layer: [outline] for layer in order}
 
     # A via onto the pin needs room on the metal above or below it as well
     if args.adjacent:

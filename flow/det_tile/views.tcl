@@ -42,5 +42,5 @@ write_timing_model -library_name det_tile_$corner -scene $corner $views_dir/det_
 if {$corner eq "SS"} {
     write_abstract_lef -bloat_occupied_layers $build_dir/7_views_bloated.lef
     exec python3 flow/common/lef_pin_holes.py $build_dir/7_views_bloated.lef $views_dir/det_tile.lef \
-        --macro det_tile --margin 0.1 --adjacent
+        --macro det_tile --margin 0.1 --adjacent --outline
 }

@@ -27,6 +27,17 @@ foreach corner $clock_corners {
     dict set tile_insertion $corner [expr {($rise + $fall) / 2.0}]
 }
 
+# The top was placed with the abstract of the tile's clock tree stage
+set abstracts {}
+foreach file [list $early_tile_views/det_tile.lef $tile_lef] {
+    set channel [open $file]
+    lappend abstracts [read $channel]
+    close $channel
+}
+if {[lindex $abstracts 0] ne [lindex $abstracts 1]} {
+    error "$early_tile_views/det_tile.lef and $tile_lef differ: the top must be placed again"
+}
+
 read_top_platform $clock_corners
 read_lef $tile_lef
 foreach corner $clock_corners {

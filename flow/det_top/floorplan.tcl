@@ -4,8 +4,8 @@ source flow/common/checks.tcl
 set_thread_count $::env(THREADS)
 
 read_top_platform $timing_corners
-read_lef $tile_lef
-read_liberty -corner SS $tile_liberty
+read_lef $early_tile_views/det_tile.lef
+read_liberty -corner SS $early_tile_views/det_tile_SS.lib
 read_verilog $build_dir/1_synth.v
 link_design $design
 set block [ord::get_db_block]

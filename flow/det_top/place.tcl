@@ -6,8 +6,8 @@ source flow/det_top/scan.tcl
 set_thread_count $::env(THREADS)
 
 read_top_platform $timing_corners
-read_lef $tile_lef
-read_liberty -corner SS $tile_liberty
+read_lef $early_tile_views/det_tile.lef
+read_liberty -corner SS $early_tile_views/det_tile_SS.lib
 read_db $build_dir/2_floorplan.odb
 read_constraints constraints/det_top.func.sdc
 set_platform_rc

@@ -2,7 +2,7 @@
 .PHONY: top-check test-top-floorplan-check
 .PHONY: top-cts top-grt top-route top-final top-route-picture
 
-TOP_VIEWS := $(TOP)/place_views
+TOP_VIEWS := $(TOP)/early_views
 TOP_SCRIPTS := flow/det_top/setup.tcl flow/det_top/scan.tcl $(COMMON)
 
 # The views that the top reads are named once, by tile_views in setup.tcl
@@ -14,11 +14,13 @@ top-views: $(TOP_VIEWS)/det_tile.lef $(TOP_VIEWS)/det_tile_SS.lib $(TOP_VIEWS)/d
 top-floorplan: $(TOP)/2_floorplan.odb
 top-place: $(TOP)/3_place.odb
 
-# TILE VIEWS AT PLACEMENT
-# One session a corner, and the abstract from the SS session. The top is placed
-# against these until the final tile's views exist.
-$(TOP_VIEWS)/det_tile.stamp: $(TILE)/3_place.odb FORCE
-	@$(STAMP) $@ $< flow/det_tile/setup.tcl flow/det_top/tile_views.tcl constraints/det_tile.func.sdc $(COMMON) \
+# TILE VIEWS AT THE CLOCK TREE
+# One session a corner, and the abstract from the SS session. The top's
+# floorplan and placement read these, so they can run while the tile routes.
+# The clock tree and later stages read the final tile's views.
+$(TOP_VIEWS)/det_tile.stamp: $(TILE)/4_cts.odb FORCE
+	@$(STAMP) $@ $< flow/det_tile/setup.tcl flow/det_top/tile_views.tcl flow/common/lef_pin_holes.py \
+		constraints/det_tile.func.sdc $(COMMON) \
 		-- "$(OPENROAD_VERSION)" $(THREADS)
 
 $(TOP_VIEWS)/det_tile_%.lib: $(TOP_VIEWS)/det_tile.stamp
@@ -37,8 +39,8 @@ $(TOP)/macro_lefs/%.lef: flow/common/lef_pin_holes.py
 		--margin 0.1 --adjacent --rail-margin 0.12
 
 # FLOORPLAN
-$(TOP)/2_floorplan.stamp: $(TOP)/1_synth.v $(TOP_TILE_LEF) $(TOP_TILE_VIEWS)/det_tile_SS.lib $(MACRO_LEFS) FORCE
-	@$(STAMP) $@ $(TOP)/1_synth.v $(TOP_TILE_LEF) $(TOP_TILE_VIEWS)/det_tile_SS.lib $(MACRO_LEFS) \
+$(TOP)/2_floorplan.stamp: $(TOP)/1_synth.v $(TOP_VIEWS)/det_tile.lef $(TOP_VIEWS)/det_tile_SS.lib $(MACRO_LEFS) FORCE
+	@$(STAMP) $@ $(TOP)/1_synth.v $(TOP_VIEWS)/det_tile.lef $(TOP_VIEWS)/det_tile_SS.lib $(MACRO_LEFS) \
 		flow/det_top/floorplan.tcl $(TOP_SCRIPTS) -- "$(OPENROAD_VERSION)" $(THREADS)
 
 $(TOP)/2_floorplan.odb: $(TOP)/2_floorplan.stamp

@@ -35,8 +35,11 @@ proc read_top_platform {corners} {
 }
 
 # TILE VIEWS
-# The final tile's views, one Liberty a corner and an abstract with holes at
-# the pins
+# Floorplan and placement read the views of the tile's clock tree stage, so
+# that the top can be placed while the tile routes. The clock tree and every
+# later stage read the final tile's views, one Liberty a corner and an
+# abstract with holes at the pins. Both abstracts must agree.
+set early_tile_views build/det_top/early_views
 set tile_views build/det_top/views
 set tile_lef $tile_views/det_tile.lef
 set tile_liberty $tile_views/det_tile_SS.lib
