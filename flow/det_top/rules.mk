@@ -150,3 +150,16 @@ test-top-floorplan-check: $(TOP)/3_place.odb
 	grep -qF "FAIL the last top flop of chain 16 is the synchronizer first stage" \
 		$(TOP_CHECK)/cases/check_synchronizer_last.log
 	@echo "top floorplan check failed on every bad input"
+
+# The clock stage must refuse a top placed with another abstract than the
+# final tile's. One obstruction is moved in a copy of the abstract.
+.PHONY: test-abstract-check
+test-abstract-check: $(TOP_TILE_LEF)
+	rm -rf $(TOP_CHECK)/abstract
+	mkdir -p $(TOP_CHECK)/abstract
+	sed '0,/RECT 0.000 0.000 101.918 73.986/s//RECT 0.000 0.000 101.918 73.229/' $(TOP_TILE_LEF) \
+		> $(TOP_CHECK)/abstract/det_tile.lef
+	! cmp -s $(TOP_TILE_LEF) $(TOP_CHECK)/abstract/det_tile.lef
+	! EARLY_TILE_VIEWS=$(TOP_CHECK)/abstract THREADS=1 $(OPENROAD) flow/det_top/clock.tcl > $(TOP_CHECK)/abstract/clock.log
+	grep -qF "$(TOP_CHECK)/abstract/det_tile.lef and $(TOP_TILE_LEF) differ" $(TOP_CHECK)/abstract/clock.log
+	@echo "the clock stage refused a different abstract"

@@ -39,7 +39,7 @@ proc read_top_platform {corners} {
 # that the top can be placed while the tile routes. The clock tree and every
 # later stage read the final tile's views, one Liberty a corner and an
 # abstract with holes at the pins. Both abstracts must agree.
-set early_tile_views build/det_top/early_views
+set early_tile_views [expr {[info exists ::env(EARLY_TILE_VIEWS)] ? $::env(EARLY_TILE_VIEWS) : "build/det_top/early_views"}]
 set tile_views build/det_top/views
 set tile_lef $tile_views/det_tile.lef
 set tile_liberty $tile_views/det_tile_SS.lib
