@@ -19,7 +19,7 @@ KLAYOUT_VERSION := $(shell klayout -v 2>/dev/null)
 COMMON := flow/common/platform.tcl flow/common/checks.tcl flow/common/scan.tcl
 design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
 
-.PHONY: all ci bench test-floorplan-check test-flow-checks FORCE
+.PHONY: all ci bench tile-bench test-floorplan-check test-flow-checks FORCE
 .PHONY: tile-synth tile-floorplan tile-place tile-cts tile-grt tile-route tile-final tile-views tile-signoff
 .PHONY: tile-early tile-check tile-picture tile-route-picture tile-sizes
 .PHONY: top-synth top-early
@@ -160,6 +160,10 @@ top-early: $(TOP)/1_synth.v
 bench:
 	$(SIGNOFF) run signoff/det_top.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) --out build/ci/bench
 
+# The tile's own testbench runs under the tile's configuration
+tile-bench:
+	$(SIGNOFF) run signoff/det_tile.toml --only bench -j $(SIGNOFF_CORES) --out build/ci/tile_bench
+
 # Each case must make the floorplan check fail, and for its own reason
 test-floorplan-check: $(TILE)/3_place.odb
 	mkdir -p build/flow
@@ -178,7 +182,7 @@ test-flow-checks: $(TILE)/3_place.odb
 	mkdir -p build/flow
 	ODB=$< $(OPENROAD) -log build/flow/test_flow_checks.log tests/cases/flow_checks/bad_inputs.tcl > /dev/null
 
-ci: bench tile-place tile-check test-floorplan-check test-flow-checks tile-early top-early four-state test-flat-timing test-targets-tile
+ci: bench tile-bench tile-place tile-check test-floorplan-check test-flow-checks tile-early top-early four-state test-flat-timing test-targets-tile
 
 # DET_TOP FLOORPLAN AND PLACEMENT
 include flow/det_top/rules.mk

@@ -111,3 +111,9 @@ name = "fakeram7_2048x39"
 
 [[macro]]
 name = "fakeram_256x64"
+
+# TILE BENCH
+[[extra_bench]]
+top = "det_tile_tb"
+files = ["tb/det_tile_tb.sv"]
+plusargs = ["+test=windows", "+test=resets"]
