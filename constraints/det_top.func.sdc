@@ -52,7 +52,10 @@ for {set chain 0} {$chain < 16} {incr chain} {
 }
 set_input_delay {*}$detector -max 470 $detector_scan_in
 set_input_delay {*}$detector -min 0 $detector_scan_in
-set_output_delay {*}$detector -max 590 $detector_scan_out
+
+# The tester reads scan_out only in shift, and in func nothing outside takes
+# it, so the chain ends get the whole cycle here and no external delay
+set_output_delay {*}$detector -max 0 $detector_scan_out
 set_output_delay {*}$detector -min 0 $detector_scan_out
 set_input_delay {*}$ring -max 5000 [get_ports {scan_in[16]}]
 set_input_delay {*}$ring -min 0 [get_ports {scan_in[16]}]
