@@ -777,6 +777,19 @@ the ACS, survivor and reliability registers are gated on the step enable, the
 a-priori rows on capture and the coefficient registers on write or commit.
 The top gates per unit where it pays.
 
+At the top, det_clk enters on the west edge and its tree is built for the
+top's flops and clock gates alone. Each SRAM then joins the leaf net of its
+nearest flop, and each tile joins the tree net whose arrival best leads the
+registers' mean by the tile's own insertion delay (about 245 ps at SS, from
+its Liberty view). The east tiles are about 450 um of wire from the clock pin,
+and at SS a buffered M5 clock wire costs about 50 ps per 100 um, so no tap can
+bring their flops level with the top's. They are clocked up to about 130 ps
+after the top's mean (run det_top_route_2). The tile port budget above leaves
+about 620 ps for that on setup, and hold at the tile inputs is repaired with
+buffers. A trunk of its own from the clock pin to the tiles was tried on the
+placed top and came out later still at the east tiles (413 ps at the pin of
+g_tile[7], against 382 ps from the register tree).
+
 
 Floorplan
 =========

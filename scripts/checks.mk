@@ -2,6 +2,7 @@
 
 DFT := build/dft
 SCAN_CASES := tests/cases/scan_shift
+SCAN_TOP_NETLIST = $(firstword $(wildcard build/det_top/6_final.v) $(shell ls -t build/det_top/4_cts.v build/det_top/3_place.v 2>/dev/null))
 SCAN_TILE_NETLIST = $(firstword $(wildcard build/det_tile/6_final.v) $(shell ls -t build/det_tile/4_cts.v build/det_tile/3_place.v 2>/dev/null))
 
 # SCAN SHIFT
@@ -11,7 +12,7 @@ scan-shift-tile:
 
 scan-shift-top:
 	mkdir -p $(DFT)
-	python3 scripts/scan_shift.py det_top 2>&1 | tee $(DFT)/scan_shift_top.log
+	python3 scripts/scan_shift.py det_top --netlist $(SCAN_TOP_NETLIST) 2>&1 | tee $(DFT)/scan_shift_top.log
 
 # FOUR-STATE RESET
 four-state:

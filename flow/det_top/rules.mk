@@ -90,12 +90,17 @@ $(TOP)/5_1_grt.stamp: $(TOP)/4_cts.odb FORCE
 $(TOP)/5_1_grt.odb: $(TOP)/5_1_grt.stamp
 	THREADS=$(TOP_THREADS) $(OPENROAD) -log $(TOP)/5_1_grt.log flow/det_top/global_route.tcl > /dev/null
 
+# Router markers other than those at the fakeram pins stop the stage, unless
+# TOP_ROUTE_ALLOWED_MARKERS lets a counted few through
+TOP_ROUTE_ALLOWED_MARKERS ?= 0
+
 $(TOP)/5_route.stamp: $(TOP)/5_1_grt.odb FORCE
 	@$(STAMP) $@ $< $(TOP_TILE_LEF) flow/det_top/route.tcl $(TOP_STAGE_SCRIPTS) \
-		-- "$(OPENROAD_VERSION)" $(TOP_ROUTE_THREADS)
+		-- "$(OPENROAD_VERSION)" $(TOP_ROUTE_THREADS) $(TOP_ROUTE_ALLOWED_MARKERS)
 
 $(TOP)/5_route.odb: $(TOP)/5_route.stamp
-	THREADS=$(TOP_ROUTE_THREADS) $(OPENROAD) -log $(TOP)/5_route.log flow/det_top/route.tcl > /dev/null
+	THREADS=$(TOP_ROUTE_THREADS) ALLOWED_MARKERS=$(TOP_ROUTE_ALLOWED_MARKERS) $(OPENROAD) -log $(TOP)/5_route.log \
+		flow/det_top/route.tcl > /dev/null
 
 # The GDS takes the tile's own, so the tile's final stage comes first
 $(TOP)/6_final.stamp: $(TOP)/5_route.odb $(TILE)/6_final.gds FORCE

@@ -1,0 +1,95 @@
+det_top second pass to routing
+==============================
+
+Both levels were rebuilt from the checkout on a new build folder. The tile
+came out as before, stage by stage (placement +184.5 ps, detailed route
+392, 14 and 0 markers in its last passes, 22 min at 12 threads), and its
+full sign-off again gave SIGNOFF PASS with the same figures as
+det_tile_signoff_3 (``make tile-signoff``, 881 s at 6 jobs, runs/signoff.csv
+unchanged). That run now includes the tile testbench (tb/det_tile_tb.sv),
+which catches tile mutant 98.
+
+Tile views for the top's placement
+----------------------------------
+
+The top's floorplan and placement now read views of the tile's clock tree
+stage (``build/det_top/early_views``, ``make top-views``), so the top is
+placed while the tile routes. The clock tree stage and every later one read
+the final tile's views. The two abstracts first differed in the height of
+the bloated obstruction (72.923 um at the clock tree, 73.229 um after
+routing), because ``write_abstract_lef -bloat_occupied_layers`` stops where
+the block's own shapes stop. Both abstracts now obstruct the whole tile
+outline on every layer that has an obstruction (``lef_pin_holes.py
+--outline``), and are then identical. The top's clock stage compares them
+and stops if they differ (``make test-abstract-check`` shows it refusing a
+copy with one obstruction moved).
+
+Clock tree
+----------
+
+The clock stage is unchanged from det_top_route_1. Every tile again joined
+one of the two second-level nets of the register tree, the only nets early
+enough for them, and the east tiles are clocked late::
+
+    det_clk SS: 7217 registers, mean 497.6 ps, min 416.1, max 622.8
+    g_tile[3].u_tile/det_clk                350.9    245.4    596.3     98.7
+    g_tile[7].u_tile/det_clk                381.6    245.4    627.0    129.4
+
+A trunk of the tiles' own was tried on the placed top in a scratch build
+before this run: twelve BUFx12f buffers at most 100 um apart, from the clock
+pin up the west end of the strip, east under the lower tiles and up the
+first column channel. Its arrivals at the tile pins were 153 to 413 ps at SS,
+so the west tiles could be padded to the target of 214 ps but g_tile[3] and
+g_tile[7] came 364 and 413 ps late, after the register tree's 351 and 382
+ps. At SS a buffered M5 clock wire costs about 50 ps per 100 um, and the east
+tiles are about 450 um of wire from the west clock pin. The trunk was
+dropped.
+
+After the tree the only setup misses were the chain ends of tiles 3 and 7
+at scan_out, -76.3 ps against the 590 ps output budget in func. The tester
+reads scan_out only in shift, so in func the chain ends now get no external
+delay (constraints/det_top.func.sdc, signoff/det_top.toml, Interface note).
+The top was placed again with that, and the tree gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - det_top_route_1
+     - this run
+   * - setup WNS at SS, placement parasitics (ps)
+     - -19.1
+     - -5.3
+   * - hold WNS at FF (ps)
+     - -2.4
+     - -6.3
+   * - hold buffers inserted
+     - 4,647
+     - 4,835
+
+Global route
+------------
+
+Global route needed 25 extra rounds to clear its overflow and ended with
+none (622,194 um). On global-route parasitics the design then read far
+worse than after the tree: setup -351.6 ps and hold -201.5 ps at FF (894
+endpoints) before repair. Repair brought setup to +2.4 ps, but after the
+incremental reroute and legalization ``5_1_grt_timing.rpt`` gives setup
+-80.4 ps (TNS -97.2) and hold -98.6 ps, with 71 hold buffers inserted and
+RSZ-0064 (unable to repair all hold checks).
+
+The cause is the column channel between tiles 0 and 1, 10 um wide, which
+holds part of the feeders of tiles 4 and 5. Its mouth at the lower channel
+is the congested spot of the first global route, and nets that cross it
+were detoured. The clock net ``clknet_6_28__leaf_det_clk`` runs from
+(152.7, 72.5) to four leaf buffers in that channel at x = 109 to 122 um, a
+Steiner length of about 130 um, but its route goes east to x = 224 um, up
+the next channel and back over tile 1, and its last leaf buffer reads 215 ps
+at FF. The hold misses are the scan paths into the feeder of tile 5 that
+this leaf clocks late, and the worst setup path runs inside the feeder of
+tile 5 through three long wires of 70 to 130 ps each.
+
+Detailed routing was started on this database so that the whole flow and
+sign-off could run once. The channel needs more room, or fewer cells of the
+upper tiles' feeders, and the clock nets need their routes before the
+signal nets fill it.
