@@ -93,3 +93,39 @@ Detailed routing was started on this database so that the whole flow and
 sign-off could run once. The channel needs more room, or fewer cells of the
 upper tiles' feeders, and the clock nets need their routes before the
 signal nets fill it.
+
+Detailed route
+--------------
+
+The first attempt ran at 12 threads until the markers stopped falling and
+was then stopped::
+
+    16,506 -> 2,437 -> 1,936 -> 683 -> 653 -> 643 -> 633 -> 633
+
+Of the last 633, 630 are an M4 spacing between the via landing on a turned
+fakeram pin and the SRAM instance, one on nearly every SRAM pin, for
+example::
+
+    violation type: Metal Spacing
+        srcs: inst:u_buffer.g_bank\[3\].u_ram.u_ram net:u_buffer.g_bank\[3\].u_ram.rdata\[1\]
+        bbox = (61.0330, 25.3440) - (61.0840, 25.3680) on Layer M4
+
+The other shape is the edge of the pin's hole in the run-time abstract
+(0.1 um around the pin). The fakerams have no layout, so sign-off's DRC
+cannot see these markers, but the router repeats them in every pass. The
+other three are two V4 cut spacings and one M4 minimum area beside the SRAM
+pins. The route stage now stops after eight passes
+(``route_iterations``), counts the markers at the fakeram pins apart in
+``5_route_markers.rpt``, and stops on any other marker unless
+``TOP_ROUTE_ALLOWED_MARKERS`` lets a counted few through. This run was
+repeated with that stage and ``TOP_ROUTE_ALLOWED_MARKERS=3``, and gave the
+same passes (531,563 um of wire, 483,593 vias). A wider hole at the fakeram
+pins, or holes only in the layers that the via uses, is the fix to try
+with the next top placement, since the run-time LEFs feed the floorplan.
+
+What did not run
+----------------
+
+The top's fill, GDS merge, extraction and full sign-off run, the IR drop on
+the bump plan, flat timing across both levels, the target script and the
+scan shift simulation on the routed top did not run in this pass.

@@ -145,3 +145,19 @@ are ideal, so hold figures there are only a sanity check.
      - 0
      - 15,464 after the first pass
      - 81,870.9 in 105,293.0 (macros included)
+   * - `det_tile_signoff_4 <det_tile_signoff_4.rst>`_
+     - full sign-off with the tile testbench, SIGNOFF PASS
+     - +115.9
+     - 0
+     - +5.4
+     - 0
+     - 0
+     - 4,196.3 in 7,163.2
+   * - `det_top_route_2 <det_top_route_2.rst>`_
+     - clock tree, global route, detailed route of eight passes
+     - -80.4 (feeder of tile 5)
+     - -97.2
+     - -98.6
+     - 0
+     - 633 (630 at the fakeram pins)
+     - 82,042.8 in 105,293.0 (macros included)

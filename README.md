@@ -15,15 +15,16 @@ window scheduler and a configuration ring. The target is ASAP7 at 850 MHz
 
 ## Targets and results
 
-Figures come from the run named beside each. The scripts that made them are
-at commit `4eea50b`. The fakeram views are typical only, so every figure that
-rests on them is an estimate. det_tile is signed off. det_top is through its
-clock tree and global route, and its detailed route has not been finished.
+Figures come from the run named beside each. The scripts that made the
+tile's figures are at commit `75baab0`, and those of the top's at `bb2bdfb`.
+The fakeram views are typical only, so every figure that rests on them is an
+estimate. det_tile is signed off. det_top is through its clock tree, global
+route and detailed route, and has not been signed off.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| det_clk setup at SS (0.63 V, 100 C), 5% OCV, 35 ps uncertainty | 1.176 ns, WNS >= 0 | tile +115.9 ps (sign-off); top -42.7 ps at global route, on scan_out[15] in func mode only | det_tile_signoff_3, det_top_route_1 |
-| hold at FF, 8 ps uncertainty | >= 0 | tile +5.4 ps (sign-off); top -31.9 ps at global route (inputs of g_tile[4]) | det_tile_signoff_3, det_top_route_1 |
+| det_clk setup at SS (0.63 V, 100 C), 5% OCV, 35 ps uncertainty | 1.176 ns, WNS >= 0 | tile +115.9 ps (sign-off); top -5.3 ps after the clock tree, -80.4 ps at global route (inside the feeder of tile 5) | det_tile_signoff_4, det_top_route_2 |
+| hold at FF, 8 ps uncertainty | >= 0 | tile +5.4 ps (sign-off); top -6.3 ps after the clock tree, -98.6 ps at global route (scan paths into the feeder of tile 5, behind a detoured clock net) | det_tile_signoff_4, det_top_route_2 |
 | throughput | >= 6000 LLRs per 1000 det_clk cycles | 6000 | rtl_freeze (workload run) |
 | latency, sample to LLR | <= 160 det_clk cycles | 143 (every run) | rtl_freeze |
 | tile size | about 28,000 cells | 28,999 logic cells at L = 3 (31,287 placed) | det_tile_signoff_3 |
@@ -31,15 +32,15 @@ clock tree and global route, and its detailed route has not been finished.
 | tile utilization | 56% | 58.6% of the core (own script), 58.96% (sign-off's count) | det_tile_signoff_3 |
 | channels between tiles | <= 10 um | 9.97 to 9.98 um between tiles, 9.91 um above the SRAM strip | det_top_route_1 |
 | die | about 2:1 | 447.34 x 238.68 um (1.87:1) | det_top_route_1 |
-| routing layers | tile M1-M6, top M1-M7, power M7-M9 | tile routed on M2-M6 with M6 pins; top signals on M2-M7 | det_tile_signoff_3, det_top_route_1 |
-| static IR drop | 0.6% tile, 2.4% top | tile 0.150% at 3.04 mW; top not judged (not routed) | det_tile_signoff_3, det_top_route_1 |
-| clock skew, insertion | insertion of about 300 ps, as the port budgets assume | tile: 38.2 ps skew, 252.1 ps mean insertion at SS, port registers within 16.3 ps; top 565.3 ps mean insertion at SS, 183.4 ps skew, tiles 5 to 129 ps after the registers' mean (global route, estimate) | det_tile_signoff_3, det_top_route_1 |
+| routing layers | tile M1-M6, top M1-M7, power M7-M9 | tile routed on M2-M6 with M6 pins; top routed on M2-M7 (531,563 um), 633 router markers left, 630 of them at the turned fakeram pins | det_tile_signoff_4, det_top_route_2 |
+| static IR drop | 0.6% tile, 2.4% top | tile 0.150% at 3.04 mW; top not judged (no sign-off run) | det_tile_signoff_4, det_top_route_2 |
+| clock skew, insertion | insertion of about 300 ps, as the port budgets assume | tile: 38.2 ps skew, 252.1 ps mean insertion at SS, port registers within 16.3 ps; top 497.6 ps mean (416.1 to 622.8) at SS after the clock tree, tiles 5.5 to 129.4 ps after the registers' mean (placement estimate) | det_tile_signoff_4, det_top_route_2 |
 | Vt mix after recovery | SLVT <= 25%, RVT >= 30% of cells | before recovery: tile SLVT 23.0%, RVT 58.7%; top SLVT 8.2%, RVT 65.2% | det_tile_signoff_3, det_top_route_1 (own script) |
-| mutants | 26 of 30, 14 of 20 | 27 of 30, 20 of 20 (top draw); 30 of 30, 18 of 20 (tile draw) | rtl_freeze, det_tile_signoff_3 |
+| mutants | 26 of 30, 14 of 20 | 27 of 30, 20 of 20 (top draw); 30 of 30, 19 of 20 (tile draw, with the tile testbench) | rtl_freeze, det_tile_signoff_4 |
 | coverage | 90% lines and branches | 99.29% lines, 99.22% branches | rtl_freeze |
-| scan shift, every chain | passes | tile 2 of 2 chains on the final netlist; top 17 of 17 chains on the clock-tree netlist with the final tile netlist | det_tile_signoff_3, det_top_route_1 |
+| scan shift, every chain | passes | tile 2 of 2 chains on the final netlist; top 17 of 17 chains on the clock-tree netlist with the final tile netlist | det_tile_signoff_4, det_top_route_1 |
 | four-state reset | no control output unknown after reset | passes | rtl_freeze |
-| sign-off | SIGNOFF PASS at both levels | det_tile SIGNOFF PASS; det_top not run (no routed database) | det_tile_signoff_3, det_top_route_1 |
+| sign-off | SIGNOFF PASS at both levels | det_tile SIGNOFF PASS; det_top not run | det_tile_signoff_4, det_top_route_2 |
 
 ## What is closed and what is open
 
@@ -54,36 +55,44 @@ Closed:
   ten runs pass on the RTL and on the tile's synthesized and final netlists
   from all-ones and random starts.
 - det_tile through scan, clock tree, routing, fill, GDS and its views for
-  the top (LEF with holes at the pins, Liberty for SS, TT and FF, each from
-  its own session), and a full `signoff run signoff/det_tile.toml` with
-  SIGNOFF PASS in func and shift at every corner.
+  the top (LEF obstructing the whole outline with holes at the pins,
+  Liberty for SS, TT and FF, each from its own session), and a full
+  `signoff run signoff/det_tile.toml` with SIGNOFF PASS in func and shift at
+  every corner, rebuilt from a clean build folder with identical figures.
+- The tile's own testbench at its pins (tb/det_tile_tb.sv), which catches
+  tile mutant 98.
 - The project's own check scripts: scan shift through every chain, the
   four-state reset simulation, flat timing across both levels, the target
   figures that sign-off does not measure, and the top's bump feed points.
   Each is seen to fail on a bad input. Scan shift, four-state and the target
-  figures have run on the current databases; flat timing waits for the
-  routed top.
+  figures have run on the tile's final database; flat timing waits for the
+  top's sign-off run.
 
 Open:
 
-- Neither level is signed off as a whole: det_tile passes, det_top has no
-  routed database. Its detailed route ended its first pass with 15,464
-  markers and was stopped (runs/det_top_route_1.rst), so the top's fill,
-  GDS, full `signoff run`, IR drop on the bump plan and flat timing across
-  both levels have not run.
-- The top's clock is long: 565 ps of insertion at SS against about 300 ps in
-  the port budgets, and the east tiles' flops 82 to 129 ps after the top's
-  mean. Hold at the inputs of g_tile[4] misses by 31.9 ps and scan_out[15]
-  misses its func-mode budget by 42.7 ps at global route.
-- The top reads fakeram LEFs with the supply rail ends cut back, which a
-  real SRAM would not allow (runs/det_top_route_1.rst).
+- det_top is not signed off. It was placed, given its clock tree, routed
+  globally and in detail (531,563 um, 633 router markers after eight passes,
+  630 of them an M4 spacing between a via on a turned fakeram pin and the
+  pin's hole in the run-time abstract), but its fill, GDS, full `signoff
+  run`, IR drop on the bump plan and flat timing across both levels have not
+  run (runs/det_top_route_2.rst).
+- The top's timing at global route: setup -80.4 ps and hold -98.6 ps at FF.
+  The column channel between tiles 0 and 1 is crowded, so global route
+  detours nets through it, a clock net among them (215 ps on one leaf
+  buffer at FF). The channel and the clock routes need work before the next
+  top run.
+- The top's clock is long: 498 ps of mean insertion at SS against about
+  300 ps in the port budgets, and the east tiles' flops up to 129 ps after
+  the top's mean, since they sit about 450 um of wire from the west clock
+  pin.
+- The top reads fakeram LEFs with the supply rail ends cut back and holes at
+  the pins, which a real SRAM would not allow (runs/det_top_route_1.rst).
 - The tile's hold slack at FF is 5.4 ps, thin for the flat timing to come,
   and its utilization grew from 55.9% when placed to 58.6% after the clock
   tree and repair, against the 56% target.
 - The leakage-recovery ECO has not started.
-- Mutants that survive (three of the top's draw, two of the tile's) are
-  listed in tests/cases/README.md; the tile's two have no argument or test
-  yet.
+- Mutants that survive (three of the top's draw, one of the tile's) are
+  listed with their arguments in tests/cases/README.md.
 - The locked planned cell counts are twice the requirements' estimates, and
   the top's own 38,265 cells are above both (signoff/pending).
 
@@ -102,6 +111,7 @@ The test command, which CI runs, is:
 
 It runs `make ci`: lock, design, bench, mutants and coverage on the RTL
 (`signoff run signoff/det_top.toml --only lock,design,bench,mutants,coverage`),
+the tile testbench under the tile's configuration (`--only bench`),
 the det_tile flow through placement with the flow's own checks, the floorplan
 and scan check (also seen to fail on bad inputs), `signoff run --early` on the
 placed tile and the synthesized top, the four-state reset simulation, and the
@@ -115,6 +125,12 @@ about four hours on 15 cores. Stages are redone when the content of their
 inputs changes, not their dates. Detailed routing runs at 12 threads
 (`ROUTE_THREADS`, `TOP_ROUTE_THREADS`) and the other stages at 6; results
 repeat exactly at those counts.
+
+The top's detailed route stops after eight passes. Router markers at the
+turned fakeram pins are counted apart, and any other marker stops the stage
+unless `TOP_ROUTE_ALLOWED_MARKERS` lets a counted few through. The current
+top leaves three (two V4 cut spacings and one M4 minimum area beside the
+SRAM pins), so it is rebuilt with `make signoff TOP_ROUTE_ALLOWED_MARKERS=3`.
 
 The top reads run-time copies of the fakeram LEFs whose supply rails end
 0.12 um short of the pins (flow/common/lef_pin_holes.py), because a turned
