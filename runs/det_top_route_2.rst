@@ -123,6 +123,15 @@ same passes (531,563 um of wire, 483,593 vias). A wider hole at the fakeram
 pins, or holes only in the layers that the via uses, is the fix to try
 with the next top placement, since the run-time LEFs feed the floorplan.
 
+.. image:: pictures/det_top_route.png
+
+The routed top (``make top-route-picture``) shows why the column channels
+are crowded. The plan has the buses to the upper tiles cross the lower tiles
+on M7 and drop into the channel between the rows, but the router carried
+most of them up the column channels on M5 and M6 (M7 holds only 30,337 um
+of the 531,563 um). Steering those nets onto M7 over the lower tiles is the
+first change for the next global route.
+
 What did not run
 ----------------
 
