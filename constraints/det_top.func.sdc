@@ -54,8 +54,9 @@ set_input_delay {*}$detector -max 470 $detector_scan_in
 set_input_delay {*}$detector -min 0 $detector_scan_in
 
 # The tester reads scan_out only in shift, and in func nothing outside takes
-# it, so the chain ends get the whole cycle here and no external delay
-set_output_delay {*}$detector -max 0 $detector_scan_out
+# it, so the chain ends get nearly the whole cycle here, less 0.1 ns for a
+# register's setup outside
+set_output_delay {*}$detector -max 100 $detector_scan_out
 set_output_delay {*}$detector -min 0 $detector_scan_out
 set_input_delay {*}$ring -max 5000 [get_ports {scan_in[16]}]
 set_input_delay {*}$ring -min 0 [get_ports {scan_in[16]}]

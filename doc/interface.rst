@@ -184,7 +184,7 @@ cycle, with gaps of any length, and the receiver must take every beat.
      - 0
      - det_clk
    * - scan_out[15:0] in func
-     - 0 ns output
+     - 0.1 ns output
      - 0
      - det_clk
    * - scan_in, scan_out in shift
@@ -193,7 +193,8 @@ cycle, with gaps of any length, and the receiver must take every beat.
      - det_clk or ring_clk at 100 MHz
 
 The scan ports carry no function in func. The tester reads scan_out only in
-shift, so in func the chain ends need only reach the pin within the cycle.
+shift, so in func the chain ends need only reach the pin within the cycle,
+less a register's setup time.
 
 Input delays are the time after the launching edge at which the SoC's data
 arrives at the pin. Output delays are the time the SoC needs before the

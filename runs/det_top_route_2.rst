@@ -49,7 +49,12 @@ After the tree the only setup misses were the chain ends of tiles 3 and 7
 at scan_out, -76.3 ps against the 590 ps output budget in func. The tester
 reads scan_out only in shift, so in func the chain ends now get no external
 delay (constraints/det_top.func.sdc, signoff/det_top.toml, Interface note).
-The top was placed again with that, and the tree gave:
+The top was placed again with that, and the tree gave the figures below.
+After this run, sign-off's constraint check refused an output budget of
+zero (``output_delay/func``: "[0, 0] ns as written at SS (max above 0)"),
+so the chain ends now get 0.1 ns outside, about a register's setup time.
+That changes the func constraints, so the next top pass places the top
+again; the figures here are from the zero budget (commit ``bb2bdfb``).
 
 .. list-table::
    :header-rows: 1
