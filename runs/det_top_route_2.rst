@@ -137,9 +137,68 @@ most of them up the column channels on M5 and M6 (M7 holds only 30,337 um
 of the 531,563 um). Steering those nets onto M7 over the lower tiles is the
 first change for the next global route.
 
+Fill, GDS and the final reports
+-------------------------------
+
+``make top-final`` filled the top, merged the tiles' GDS (the fakerams
+stay empty) and extracted it. Its own reports on the extracted top
+(``6_final_timing.rpt``, ``6_final_latency.rpt``,
+``6_final_electrical.rpt``) are far from sign-off:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - global route
+     - final
+   * - setup WNS at SS (ps)
+     - -80.4
+     - -152.9 (scan_in[15] to an LLR register)
+   * - hold WNS at FF (ps)
+     - -98.6
+     - -127.2
+   * - det_clk latency at the registers, SS (ps)
+     -
+     - 238.5 to 760.8 (skew 522.3)
+   * - pins over their slew limit
+     -
+     - 7,821
+
+Nearly all the slew misses are one net. scan_en reaches 7,689 pins (every
+scan flop and clock gate of the top) from the BUFx2 behind its port, with
+no buffer tree, and the report gives it 26 ns of slew at the driver and
+353 ns at the far flops. The flow's constraints hold scan_en by case
+analysis, so repair never buffered the net, and the enormous slew on SE
+distorts the scan flops' setup in every mode. The rest are clock leaf
+buffers behind the detoured nets of the column channel (up to 573 ps of
+input slew), and the widest clock latency, 761 ps, is at the feeder of
+tile 5.
+
+The target script on the final top (``make targets-top``, extracted
+parasitics) gives::
+
+    channels between tiles                      <= 10.0 um           9.97 to 9.98 um                                     pass
+    channel above the SRAM strip                <= 10.0 um           9.91 um                                             pass
+    det_clk latency at registers, SS            insertion <= 300 ps  389.2 / 478.8 / 711.6 ps, skew 322.4 ps, 7217 pins  FAIL
+    det_clk latency at det_tile det_clk pins, SS  -                  217.1 / 300.8 / 360.8 ps, skew 143.7 ps, 8 pins     -
+    SLVT share of standard cells                <= 25.0%             8.0%                                                pass
+    RVT share of standard cells                 >= 30.0%             66.0%                                               pass
+
+Next top pass
+-------------
+
+- Give scan_en a buffer tree at placement, with its case analysis lifted
+  for repair.
+- Steer the buses to the upper tiles onto M7 over the lower tiles, and give
+  the clock nets their routes before the signal nets fill the column
+  channels.
+- Widen the holes at the fakeram pins, or cut them only where the via
+  lands, so the router can clear its last markers.
+- Place again with the 0.1 ns func budget on scan_out.
+
 What did not run
 ----------------
 
-The top's fill, GDS merge, extraction and full sign-off run, the IR drop on
-the bump plan, flat timing across both levels, the target script and the
-scan shift simulation on the routed top did not run in this pass.
+The full sign-off run of the top, the IR drop on the bump plan and flat
+timing across both levels did not run in this pass: the final database
+came too late in the session for a run of several hours.

@@ -23,8 +23,8 @@ route and detailed route, and has not been signed off.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| det_clk setup at SS (0.63 V, 100 C), 5% OCV, 35 ps uncertainty | 1.176 ns, WNS >= 0 | tile +115.9 ps (sign-off); top -5.3 ps after the clock tree, -80.4 ps at global route (inside the feeder of tile 5) | det_tile_signoff_4, det_top_route_2 |
-| hold at FF, 8 ps uncertainty | >= 0 | tile +5.4 ps (sign-off); top -6.3 ps after the clock tree, -98.6 ps at global route (scan paths into the feeder of tile 5, behind a detoured clock net) | det_tile_signoff_4, det_top_route_2 |
+| det_clk setup at SS (0.63 V, 100 C), 5% OCV, 35 ps uncertainty | 1.176 ns, WNS >= 0 | tile +115.9 ps (sign-off); top -5.3 ps after the clock tree, -80.4 ps at global route, -152.9 ps in the final stage's report (unbuffered scan_en, detoured clock nets) | det_tile_signoff_4, det_top_route_2 |
+| hold at FF, 8 ps uncertainty | >= 0 | tile +5.4 ps (sign-off); top -6.3 ps after the clock tree, -98.6 ps at global route, -127.2 ps in the final stage's report | det_tile_signoff_4, det_top_route_2 |
 | throughput | >= 6000 LLRs per 1000 det_clk cycles | 6000 | rtl_freeze (workload run) |
 | latency, sample to LLR | <= 160 det_clk cycles | 143 (every run) | rtl_freeze |
 | tile size | about 28,000 cells | 28,999 logic cells at L = 3 (31,287 placed) | det_tile_signoff_3 |
@@ -33,9 +33,9 @@ route and detailed route, and has not been signed off.
 | channels between tiles | <= 10 um | 9.97 to 9.98 um between tiles, 9.91 um above the SRAM strip | det_top_route_1 |
 | die | about 2:1 | 447.34 x 238.68 um (1.87:1) | det_top_route_1 |
 | routing layers | tile M1-M6, top M1-M7, power M7-M9 | tile routed on M2-M6 with M6 pins; top routed on M2-M7 (531,563 um), 633 router markers left, 630 of them at the turned fakeram pins | det_tile_signoff_4, det_top_route_2 |
-| static IR drop | 0.6% tile, 2.4% top | tile 0.150% at 3.04 mW; top not judged (no sign-off run) | det_tile_signoff_4, det_top_route_2 |
-| clock skew, insertion | insertion of about 300 ps, as the port budgets assume | tile: 38.2 ps skew, 252.1 ps mean insertion at SS, port registers within 16.3 ps; top 497.6 ps mean (416.1 to 622.8) at SS after the clock tree, tiles 5.5 to 129.4 ps after the registers' mean (placement estimate) | det_tile_signoff_4, det_top_route_2 |
-| Vt mix after recovery | SLVT <= 25%, RVT >= 30% of cells | before recovery: tile SLVT 23.0%, RVT 58.7%; top SLVT 8.2%, RVT 65.2% | det_tile_signoff_3, det_top_route_1 (own script) |
+| static IR drop | 0.6% tile, 2.4% top | tile 0.150% at 3.04 mW; top not judged (no sign-off run yet) | det_tile_signoff_4, det_top_route_2 |
+| clock skew, insertion | insertion of about 300 ps, as the port budgets assume | tile: 38.2 ps skew, 252.1 ps mean insertion at SS, port registers within 16.3 ps; top 478.8 ps mean (389.2 to 711.6, skew 322.4 ps) at SS on the final top, tile pins 217.1 to 360.8 ps (own script) | det_tile_signoff_4, det_top_route_2 |
+| Vt mix after recovery | SLVT <= 25%, RVT >= 30% of cells | before recovery: tile SLVT 23.0%, RVT 58.7%; top SLVT 8.0%, RVT 66.0% | det_tile_signoff_4, det_top_route_2 (own script) |
 | mutants | 26 of 30, 14 of 20 | 27 of 30, 20 of 20 (top draw); 30 of 30, 19 of 20 (tile draw, with the tile testbench) | rtl_freeze, det_tile_signoff_4 |
 | coverage | 90% lines and branches | 99.29% lines, 99.22% branches | rtl_freeze |
 | scan shift, every chain | passes | tile 2 of 2 chains on the final netlist; top 17 of 17 chains on the clock-tree netlist with the final tile netlist | det_tile_signoff_4, det_top_route_1 |
@@ -73,10 +73,15 @@ Open:
 - det_top is not signed off. It was placed, given its clock tree, routed
   globally and in detail (531,563 um, 633 router markers after eight passes,
   630 of them an M4 spacing between a via on a turned fakeram pin and the
-  pin's hole in the run-time abstract), but its fill, GDS, full `signoff
-  run`, IR drop on the bump plan and flat timing across both levels have not
-  run (runs/det_top_route_2.rst).
+  pin's hole in the run-time abstract), filled and merged to GDS, but its
+  full `signoff run`, IR drop on the bump plan and flat timing across both
+  levels have not run (runs/det_top_route_2.rst).
+- scan_en reaches 7,689 pins of the top from one BUFx2 with no buffer tree
+  (353 ns of slew at the far flops in the final report), because the flow's
+  constraints hold it by case analysis and repair skips it.
 - The top's timing at global route: setup -80.4 ps and hold -98.6 ps at FF.
+  The buses to the upper tiles ride the column channels on M5 and M6
+  instead of crossing the lower tiles on M7.
   The column channel between tiles 0 and 1 is crowded, so global route
   detours nets through it, a clock net among them (215 ps on one leaf
   buffer at FF). The channel and the clock routes need work before the next
