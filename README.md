@@ -18,8 +18,8 @@ window scheduler and a configuration ring. The target is ASAP7 at 850 MHz
 Figures come from the run named beside each. The scripts that made the
 tile's figures are at commit `75baab0`, and those of the top's at `bb2bdfb`.
 The fakeram views are typical only, so every figure that rests on them is an
-estimate. det_tile is signed off. det_top is through its clock tree, global
-route and detailed route, and has not been signed off.
+estimate. det_tile is signed off. det_top is through its clock tree,
+routing, fill and GDS, and has not been signed off.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -30,7 +30,7 @@ route and detailed route, and has not been signed off.
 | tile size | about 28,000 cells | 28,999 logic cells at L = 3 (31,287 placed) | det_tile_signoff_3 |
 | top size, own cells | about 15,000 (planned count 30,000) | 38,265 at synthesis | det_top_place |
 | tile utilization | 56% | 58.6% of the core (own script), 58.96% (sign-off's count) | det_tile_signoff_3 |
-| channels between tiles | <= 10 um | 9.97 to 9.98 um between tiles, 9.91 um above the SRAM strip | det_top_route_1 |
+| channels between tiles | <= 10 um | 9.97 to 9.98 um between tiles, 9.91 um above the SRAM strip | det_top_route_2 (own script) |
 | die | about 2:1 | 447.34 x 238.68 um (1.87:1) | det_top_route_1 |
 | routing layers | tile M1-M6, top M1-M7, power M7-M9 | tile routed on M2-M6 with M6 pins; top routed on M2-M7 (531,563 um), 633 router markers left, 630 of them at the turned fakeram pins | det_tile_signoff_4, det_top_route_2 |
 | static IR drop | 0.6% tile, 2.4% top | tile 0.150% at 3.04 mW; top not judged (no sign-off run yet) | det_tile_signoff_4, det_top_route_2 |
