@@ -184,6 +184,13 @@ parasitics) gives::
     SLVT share of standard cells                <= 25.0%             8.0%                                                pass
     RVT share of standard cells                 >= 30.0%             66.0%                                               pass
 
+The scan shift simulation of the final top with the final tile netlist
+(``make scan-shift-top``) pushes a pattern through all 17 chains in 972 s::
+
+    chain 15 through g_tile[7].u_tile scan_in[1]: 2179 flops traced, inverted, every bit out after exactly 2179 cycles
+    chain 16: 400 flops traced, true, every bit out after exactly 400 cycles
+    PASS scan shift: 17 chains
+
 Next top pass
 -------------
 

@@ -38,7 +38,7 @@ routing, fill and GDS, and has not been signed off.
 | Vt mix after recovery | SLVT <= 25%, RVT >= 30% of cells | before recovery: tile SLVT 23.0%, RVT 58.7%; top SLVT 8.0%, RVT 66.0% | det_tile_signoff_4, det_top_route_2 (own script) |
 | mutants | 26 of 30, 14 of 20 | 27 of 30, 20 of 20 (top draw); 30 of 30, 19 of 20 (tile draw, with the tile testbench) | rtl_freeze, det_tile_signoff_4 |
 | coverage | 90% lines and branches | 99.29% lines, 99.22% branches | rtl_freeze |
-| scan shift, every chain | passes | tile 2 of 2 chains on the final netlist; top 17 of 17 chains on the clock-tree netlist with the final tile netlist | det_tile_signoff_4, det_top_route_1 |
+| scan shift, every chain | passes | tile 2 of 2 chains on the final netlist; top 17 of 17 chains on the final netlists of both levels | det_tile_signoff_4, det_top_route_2 |
 | four-state reset | no control output unknown after reset | passes | rtl_freeze |
 | sign-off | SIGNOFF PASS at both levels | det_tile SIGNOFF PASS; det_top not run | det_tile_signoff_4, det_top_route_2 |
 
