@@ -186,14 +186,16 @@ for.
 Hand-off views
 ==============
 
-These views are written from the final routed database of det_top, which
-has not been built yet.
+These views are written from the final routed database of det_top.
 
 The SRAMs lie turned a quarter, with their pins toward the logic band. The
 fakeram views end their M4 supply rails 24 nm from the pins, which leaves a
 via no room, so the flow routes against copies with the rail ends cut back
-0.12 um. An SRAM that replaces a fakeram must keep its M4 supply shapes that
-far from its pins, or be placed unturned in a floorplan of its own.
+0.12 um, and with the obstructions on M3 to M5 opened 0.2 um around each
+pin (0.1 um left the via's M4 landing 51 nm from the
+obstruction on almost every pin). An SRAM that replaces a fakeram must keep
+its M4 supply shapes and its own M3 to M5 metal that far from its pins, or
+be placed unturned in a floorplan of its own.
 
 .. list-table::
    :header-rows: 1

@@ -15,7 +15,22 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use_cells
 
 # GLOBAL PLACEMENT
+# Partial blockages keep global placement to a quarter of the sites in the
+# column channels of the lower row (setup.tcl). Detailed placement would take
+# them as hard, and buffers that repair puts in the channels could not leave
+# them, so they are removed once global placement is done.
+set block [ord::get_db_block]
+set blockages_before [llength [$block getBlockages]]
+foreach channel [lower_column_channels] {
+    create_blockage -region $channel -max_density $lower_channel_density
+}
 global_placement -timing_driven -routability_driven -density $place_density
+foreach blockage [lrange [$block getBlockages] $blockages_before end] {
+    odb::dbBlockage_destroy $blockage
+}
+if {[llength [$block getBlockages]] != $blockages_before} {
+    error "the channel blockages were not removed"
+}
 
 # SCAN CHAINS
 stitch_top_chains $scan_chains
@@ -28,8 +43,13 @@ insert_buffer -net [get_name [get_nets [$scan_enable_net getName]]] \
     -buffer_cell BUFx2_ASAP7_75t_[vt_tag [lindex $vt_list 0]] -buffer_name scan_en_port_buffer
 
 # REPAIR
+# repair_design leaves a net under case analysis alone, and scan_en reaches
+# every scan flop and clock gate of the top, so its tree is built with the
+# case lifted
+unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 
 # DETAILED PLACEMENT
 detailed_placement

@@ -33,10 +33,19 @@ $(TOP_VIEWS)/det_tile.lef: $(TOP_VIEWS)/det_tile_SS.lib ;
 # pins and the supply rails cut back from them
 MACRO_LEFS := $(TOP)/macro_lefs/fakeram7_2048x39.lef $(TOP)/macro_lefs/fakeram_256x64.lef
 
-$(TOP)/macro_lefs/%.lef: flow/common/lef_pin_holes.py
+# The options are part of the stamp, so a new margin makes new copies
+MACRO_LEF_OPTIONS := --margin 0.2 --adjacent --rail-margin 0.12
+
+# Kept, or make would delete them as intermediate files and copy again
+.SECONDARY: $(MACRO_LEFS:.lef=.stamp)
+
+$(TOP)/macro_lefs/%.stamp: FORCE
+	@$(STAMP) $@ flow/common/lef_pin_holes.py $(FLOW_HOME)/platforms/asap7/lef/$*.lef -- "$(MACRO_LEF_OPTIONS)"
+
+$(TOP)/macro_lefs/%.lef: $(TOP)/macro_lefs/%.stamp
 	mkdir -p $(TOP)/macro_lefs
 	python3 flow/common/lef_pin_holes.py $(FLOW_HOME)/platforms/asap7/lef/$*.lef $@ --macro $* \
-		--margin 0.1 --adjacent --rail-margin 0.12
+		$(MACRO_LEF_OPTIONS)
 
 # FLOORPLAN
 $(TOP)/2_floorplan.stamp: $(TOP)/1_synth.v $(TOP_VIEWS)/det_tile.lef $(TOP_VIEWS)/det_tile_SS.lib $(MACRO_LEFS) FORCE

@@ -101,3 +101,35 @@ set hold_margin_ps 10
 # The tiles obstruct M1 to M6, so the top crosses them on M7
 set signal_layers M2-M7
 set clock_layers M4-M7
+
+# COLUMN CHANNELS OF THE LOWER ROW
+# Global placement may fill only a quarter of their sites, so that the
+# feeders of the upper tiles sit in the band and in the channel between the
+# rows, and the channels are left to wires and the clock
+set lower_channel_density 25
+proc lower_column_channels {} {
+    set tiles {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] eq "det_tile"} {
+            set box [$inst getBBox]
+            lappend tiles [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+    set bottom [lindex [lsort -integer -index 1 $tiles] 0 1]
+    set row {}
+    foreach tile $tiles {
+        if {[lindex $tile 1] == $bottom} {
+            lappend row $tile
+        }
+    }
+    set row [lsort -integer -index 0 $row]
+    if {[llength $row] != 4} {
+        error "expected four tiles in the lower row, found [llength $row]"
+    }
+    set channels {}
+    foreach left [lrange $row 0 end-1] right [lrange $row 1 end] {
+        lappend channels [list [ord::dbu_to_microns [lindex $left 2]] [ord::dbu_to_microns [lindex $left 1]] \
+            [ord::dbu_to_microns [lindex $right 0]] [ord::dbu_to_microns [lindex $right 3]]]
+    }
+    return $channels
+}
