@@ -106,9 +106,13 @@ on any RTL assertion. "Passes in" names the runs that check an item, and
        det_top_place).
      - IR run of the first full pass on both levels, the top's with the
        bump plan of the Integration Notes. The routed tile drops 0.150% on
-       its own grid at 3.04 mW (det_tile_signoff_3). The top has not been
-       judged yet.
-     - tile passes, top open
+       its own grid at 3.04 mW (det_tile_signoff_3). The routed top, fed
+       only at the 264 bump points of each rail, drops 12.0 mV (1.71%) at
+       65.9 mW on the workload, within its 2.4% (det_top_signoff_1). Both
+       figures rest on the typical-only fakeram power, so they are
+       estimates, and the workload draws 3.04 mW a tile, a tenth of the
+       30 mW that this finding assumed.
+     - passes at both levels (estimates)
    * - R8
      - The list size rule could lower L when the tile is not too large. With
        L = 4 at 30,500 cells and L = 3 at 26,500 it would pick 3.

@@ -161,3 +161,11 @@ are ideal, so hold figures there are only a sanity check.
      - 0
      - 633 (630 at the fakeram pins)
      - 82,042.8 in 105,293.0 (macros included)
+   * - `det_top_signoff_1 <det_top_signoff_1.rst>`_
+     - full sign-off of det_top_route_2's layout (FAIL: equiv, rtl, crossings, macros, routing, drc, slack, clocks, electrical) and flat timing
+     - -152.9 (feeder of tile 5)
+     - -247.0 (flat)
+     - -127.2
+     - 0
+     - 633 router markers, 2 DRC (V4.S.1-2-3)
+     - 6,532.9 cells in 105,293.0

@@ -24,8 +24,22 @@ hierarchy -check -top $design
 # them into one flop that drives all eight tiles. keep holds one copy per tile.
 setattr -set keep 1 w:*_repeat %ci1 t:$*dff* %i
 
+# REGISTER ARRAYS
+# Mapped word by word before synth, whose memory passes would widen the words
+# and fold address registers into read ports, so that the flops lost the names
+# that the RTL check pairs them by
+memory_collect
+memory_map
+
 # GENERIC SYNTHESIS
 synth -top $design -flatten -noabc -booth -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+
+# FLOP NAMES
+# Each flop takes its own register's name here. The purge in map_cells would
+# otherwise leave it the first alias in the alphabet, often an input port of
+# another instance.
+splitnets
+yosys rename -wire t:*DFF*
 
 # MAPPING
 map_cells $design $vt_list $synth_corner $synth_period_ps $dont_use_cells $work_dir
