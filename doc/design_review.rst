@@ -137,7 +137,7 @@ on any RTL assertion. "Passes in" names the runs that check an item, and
        chain of the flow's netlist.
      - passes in det_reset, ring_reset, and the scan shift simulation of the
        routed tile's two chains (det_tile_signoff_3) and of the routed top's
-       17 chains (det_top_route_2)
+       17 chains (det_top_route_2, det_top_route_3)
    * - R10
      - A det_clk reset in mid-sector, then a prior beat in the first cycle
        after release. No pass runs, so the beat started a rerun of a sector

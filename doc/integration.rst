@@ -176,11 +176,14 @@ of the top's sign-off configuration, and stops if a pad holds no M9 strap of
 its rail.
 
 The sign-off IR check needs extracted wiring, so it judges the drop only on
-the routed top, with the workload's power. The top has not been routed yet,
-so its drop on this bump plan has not been judged. The routed tile drops
-0.150% on its own grid at 3.04 mW (run det_tile_signoff_3), well inside its
-0.6% share, and draws a tenth of the 30 mW budget that the grid was sized
-for.
+the routed top, with the workload's power. On this bump plan the routed top
+drops 1.71% at 65.9 mW (run det_top_signoff_1). The next layout dropped
+5.50%, all of it in the cell rows between the die edge and the lower SRAM
+row, which reach the grid only at their ends, and under 0.5% everywhere
+else (run det_top_signoff_2); the floorplan now leaves those rows out. The
+routed tile drops 0.150% on its own grid at 3.04 mW (run
+det_tile_signoff_3), well inside its 0.6% share, and draws a tenth of the
+30 mW budget that the grid was sized for.
 
 
 Hand-off views

@@ -169,3 +169,19 @@ are ideal, so hold figures there are only a sanity check.
      - 0
      - 633 router markers, 2 DRC (V4.S.1-2-3)
      - 6,532.9 cells in 105,293.0
+   * - `det_top_route_3 <det_top_route_3.rst>`_
+     - synthesis to GDS with the scan_en tree, emptied lower column channels, 0.2 um fakeram pin holes and flops named after their registers
+     - -16.0 (final stage's report)
+     - -22.8
+     - -12.9
+     - 0
+     - 0 router markers
+     - 6,425.4 cells in 105,293.0
+   * - `det_top_signoff_2 <det_top_signoff_2.rst>`_
+     - full sign-off of det_top_route_3 (FAIL: crossings, ir, slack, clocks, electrical) and flat timing
+     - -16.0 (flat -18.2)
+     - -27.7 (flat)
+     - -12.9 (flat -36.4)
+     - 0
+     - 0
+     - 6,425.4 cells in 105,293.0

@@ -16,31 +16,33 @@ window scheduler and a configuration ring. The target is ASAP7 at 850 MHz
 ## Targets and results
 
 Figures come from the run named beside each. The scripts that made the
-tile's figures are at commit `75baab0`, and those of the top's at `bb2bdfb`.
-The fakeram views are typical only, so every figure that rests on them is an
-estimate. det_tile is signed off. det_top is through its clock tree,
-routing, fill and GDS, and has not been signed off.
+tile's figures are at commit `75baab0`, and those of the top's routed and
+signed-off layout at `0f44701`. The fakeram views are typical only, so every
+figure that rests on them is an estimate. det_tile is signed off. det_top
+has been through a full sign-off run (SIGNOFF FAIL, 24 of 29 checks pass),
+and its misses are listed below and in signoff/pending.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| det_clk setup at SS (0.63 V, 100 C), 5% OCV, 35 ps uncertainty | 1.176 ns, WNS >= 0 | tile +115.9 ps (sign-off); top -5.3 ps after the clock tree, -80.4 ps at global route, -152.9 ps in the final stage's report (unbuffered scan_en, detoured clock nets) | det_tile_signoff_4, det_top_route_2 |
-| hold at FF, 8 ps uncertainty | >= 0 | tile +5.4 ps (sign-off); top -6.3 ps after the clock tree, -98.6 ps at global route, -127.2 ps in the final stage's report | det_tile_signoff_4, det_top_route_2 |
-| throughput | >= 6000 LLRs per 1000 det_clk cycles | 6000 | rtl_freeze (workload run) |
+| det_clk setup at SS (0.63 V, 100 C), 5% OCV, 35 ps uncertainty | 1.176 ns, WNS >= 0 | tile +115.9 ps; top -16.0 ps (7 endpoints); flat across both levels -18.2 ps, +287.4 ps across a tile pin | det_tile_signoff_4, det_top_signoff_2 |
+| hold at FF, 8 ps uncertainty | >= 0 | tile +5.4 ps; top -12.9 ps (47 endpoints); flat -36.4 ps, across a tile pin | det_tile_signoff_4, det_top_signoff_2 |
+| throughput | >= 6000 LLRs per 1000 det_clk cycles | 6000 (also in both sign-off runs) | rtl_freeze, det_top_signoff_2 |
 | latency, sample to LLR | <= 160 det_clk cycles | 143 (every run) | rtl_freeze |
 | tile size | about 28,000 cells | 28,999 logic cells at L = 3 (31,287 placed) | det_tile_signoff_3 |
-| top size, own cells | about 15,000 (planned count 30,000) | 38,265 at synthesis | det_top_place |
+| top size, own cells | about 15,000 (planned count 30,000) | 38,609 at synthesis, 46,978 placed | det_top_signoff_2 |
 | tile utilization | 56% | 58.6% of the core (own script), 58.96% (sign-off's count) | det_tile_signoff_3 |
-| channels between tiles | <= 10 um | 9.97 to 9.98 um between tiles, 9.91 um above the SRAM strip | det_top_route_2 (own script) |
+| channels between tiles | <= 10 um | 9.97 to 9.98 um between tiles, 9.91 um above the SRAM strip | det_top_route_3 (own script) |
 | die | about 2:1 | 447.34 x 238.68 um (1.87:1) | det_top_route_1 |
-| routing layers | tile M1-M6, top M1-M7, power M7-M9 | tile routed on M2-M6 with M6 pins; top routed on M2-M7 (531,563 um), 633 router markers left, 630 of them at the turned fakeram pins | det_tile_signoff_4, det_top_route_2 |
-| static IR drop | 0.6% tile, 2.4% top | tile 0.150% at 3.04 mW; top not judged (no sign-off run yet) | det_tile_signoff_4, det_top_route_2 |
-| clock skew, insertion | insertion of about 300 ps, as the port budgets assume | tile: 38.2 ps skew, 252.1 ps mean insertion at SS, port registers within 16.3 ps; top 478.8 ps mean (389.2 to 711.6, skew 322.4 ps) at SS on the final top, tile pins 217.1 to 360.8 ps (own script) | det_tile_signoff_4, det_top_route_2 |
-| Vt mix after recovery | SLVT <= 25%, RVT >= 30% of cells | before recovery: tile SLVT 23.0%, RVT 58.7%; top SLVT 8.0%, RVT 66.0% | det_tile_signoff_4, det_top_route_2 (own script) |
-| mutants | 26 of 30, 14 of 20 | 27 of 30, 20 of 20 (top draw); 30 of 30, 19 of 20 (tile draw, with the tile testbench) | rtl_freeze, det_tile_signoff_4 |
-| coverage | 90% lines and branches | 99.29% lines, 99.22% branches | rtl_freeze |
-| scan shift, every chain | passes | tile 2 of 2 chains on the final netlist; top 17 of 17 chains on the final netlists of both levels | det_tile_signoff_4, det_top_route_2 |
+| routing layers | tile M1-M6, top M1-M7, power M7-M9 | tile routed on M2-M6; top routed on M2-M7 (515,393 um), no router or DRC marker | det_tile_signoff_4, det_top_signoff_2 |
+| static IR drop | 0.6% tile, 2.4% top | tile 0.150% at 3.04 mW; top 5.50% (38.5 mV) at 65.5 mW, all of it in the cell rows under the lower SRAM row (0.5% elsewhere); 1.71% on the previous layout | det_tile_signoff_4, det_top_signoff_2 |
+| clock skew, insertion | insertion of about 300 ps, as the port budgets assume | tile: 38.2 ps skew, 252.1 ps mean insertion, port registers within 16.3 ps; top: 442.1 / 519.7 / 628.9 ps at SS (skew 186.8 ps), port registers up to 106.1 ps from the mean | det_tile_signoff_4, det_top_route_3, det_top_signoff_2 |
+| slew | <= 320 ps data, 60 ps clock | tile passes; top 138 data pins over at SS, two ring_clk pins at 203.9 ps at TT | det_top_signoff_2 |
+| Vt mix after recovery | SLVT <= 25%, RVT >= 30% of cells | before recovery: tile SLVT 23.0%, RVT 58.7%; top SLVT 7.5%, RVT 66.0% | det_tile_signoff_4, det_top_route_3 (own script) |
+| mutants | 26 of 30, 14 of 20 | 27 of 30, 20 of 20 (top draw); 30 of 30, 19 of 20 (tile draw, with the tile testbench) | det_top_signoff_2, det_tile_signoff_4 |
+| coverage | 90% lines and branches | 99.28% lines, 99.22% branches | det_top_signoff_2 |
+| scan shift, every chain | passes | tile 2 of 2 chains; top 17 of 17 chains on the final netlists of both levels | det_tile_signoff_4, det_top_route_3 |
 | four-state reset | no control output unknown after reset | passes | rtl_freeze |
-| sign-off | SIGNOFF PASS at both levels | det_tile SIGNOFF PASS; det_top not run | det_tile_signoff_4, det_top_route_2 |
+| sign-off | SIGNOFF PASS at both levels | det_tile SIGNOFF PASS; det_top SIGNOFF FAIL (crossings, since fixed in the configuration, ir, slack, clocks, electrical) | det_tile_signoff_4, det_top_signoff_2 |
 
 ## What is closed and what is open
 
@@ -52,54 +54,46 @@ Closed:
 
 - The specification, interface, design review and integration notes (doc/),
   the bit-exact model, the full RTL at L = 3 and the system testbench, whose
-  ten runs pass on the RTL and on the tile's synthesized and final netlists
-  from all-ones and random starts.
+  ten runs pass on the RTL and on both levels' synthesized and final
+  netlists from all-ones and random starts.
 - det_tile through scan, clock tree, routing, fill, GDS and its views for
-  the top (LEF obstructing the whole outline with holes at the pins,
-  Liberty for SS, TT and FF, each from its own session), and a full
-  `signoff run signoff/det_tile.toml` with SIGNOFF PASS in func and shift at
-  every corner, rebuilt from a clean build folder with identical figures.
-- The tile's own testbench at its pins (tb/det_tile_tb.sv), which catches
-  tile mutant 98.
-- The project's own check scripts: scan shift through every chain, the
-  four-state reset simulation, flat timing across both levels, the target
-  figures that sign-off does not measure, and the top's bump feed points.
-  Each is seen to fail on a bad input. Scan shift, four-state and the target
-  figures have run on the tile's final database; flat timing waits for the
-  top's sign-off run.
+  the top, and a full `signoff run signoff/det_tile.toml` with SIGNOFF PASS
+  in func and shift at every corner.
+- det_top through scan, clock tree, routing (no marker), fill and GDS, and a
+  full `signoff run signoff/det_top.toml` in func and shift at every corner:
+  equivalence with the RTL and the synthesized netlist, LVS, DRC, routing,
+  gate simulation, mutants and coverage pass.
+- The project's own check scripts, each seen to fail on a bad input: scan
+  shift through every chain, the four-state reset simulation, flat timing
+  across both levels, the target figures that sign-off does not measure, and
+  the top's bump feed points. All have run on the final databases of both
+  levels.
 
 Open:
 
-- det_top is not signed off. It was placed, given its clock tree, routed
-  globally and in detail (531,563 um, 633 router markers after eight passes,
-  630 of them an M4 spacing between a via on a turned fakeram pin and the
-  pin's hole in the run-time abstract), filled and merged to GDS, but its
-  full `signoff run`, IR drop on the bump plan and flat timing across both
-  levels have not run (runs/det_top_route_2.rst).
-- scan_en reaches 7,689 pins of the top from one BUFx2 with no buffer tree
-  (353 ns of slew at the far flops in the final report), because the flow's
-  constraints hold it by case analysis and repair skips it.
-- The top's timing at global route: setup -80.4 ps and hold -98.6 ps at FF.
-  The buses to the upper tiles ride the column channels on M5 and M6
-  instead of crossing the lower tiles on M7.
-  The column channel between tiles 0 and 1 is crowded, so global route
-  detours nets through it, a clock net among them (215 ps on one leaf
-  buffer at FF). The channel and the clock routes need work before the next
-  top run.
-- The top's clock is long: 498 ps of mean insertion at SS against about
-  300 ps in the port budgets, and the east tiles' flops up to 129 ps after
-  the top's mean, since they sit about 450 um of wire from the west clock
-  pin.
-- The top reads fakeram LEFs with the supply rail ends cut back and holes at
-  the pins, which a real SRAM would not allow (runs/det_top_route_1.rst).
-- The tile's hold slack at FF is 5.4 ps, thin for the flat timing to come,
-  and its utilization grew from 55.9% when placed to 58.6% after the clock
-  tree and repair, against the 56% target.
+- Top IR drop, 5.50% against 2.4%, in the cell rows between the die edge
+  and the lower SRAM row, which reach the grid only at their ends. The
+  floorplan now removes those rows, and the next top pass is built with it.
+- Top timing after detailed route: setup -16.0 ps, hold -12.9 ps at FF and
+  138 slew misses on long routed wires. Nothing repairs the top after
+  detailed route yet. Flat timing adds hold misses of up to 36.4 ps at the
+  tile pins, 26 ps worse than the tile's Liberty view shows.
+- The top's clock: insertion 519.7 ps mean at SS against about 300 ps in the
+  port budgets, and port registers up to 106.1 ps from the mean, because
+  the tree builder does not balance the flops behind clock gates (80 to
+  100 ps later) against the ungated ones, nor the east end of the band
+  against the west.
+- The top reads fakeram LEFs with the supply rail ends cut back and the
+  obstructions opened 0.2 um around the pins, which a real SRAM would have
+  to allow (Integration Notes, Hand-off views).
+- The tile's hold slack at FF is 5.4 ps, and its utilization grew from
+  55.9% when placed to 58.6% after the clock tree and repair, against the
+  56% target.
 - The leakage-recovery ECO has not started.
 - Mutants that survive (three of the top's draw, one of the tile's) are
   listed with their arguments in tests/cases/README.md.
 - The locked planned cell counts are twice the requirements' estimates, and
-  the top's own 38,265 cells are above both (signoff/pending).
+  the top's own 38,609 cells are above both (signoff/pending).
 
 Every open item with its figure is in signoff/pending.
 
@@ -134,13 +128,13 @@ repeat exactly at those counts.
 The top's detailed route stops after eight passes. Router markers at the
 turned fakeram pins are counted apart, and any other marker stops the stage
 unless `TOP_ROUTE_ALLOWED_MARKERS` lets a counted few through. The current
-top leaves three (two V4 cut spacings and one M4 minimum area beside the
-SRAM pins), so it is rebuilt with `make signoff TOP_ROUTE_ALLOWED_MARKERS=3`.
+top leaves none.
 
 The top reads run-time copies of the fakeram LEFs whose supply rails end
-0.12 um short of the pins (flow/common/lef_pin_holes.py), because a turned
-fakeram pin cannot otherwise be reached (runs/det_top_route_1.rst). The
-fakerams have no layout, and sign-off reads the kit's own views.
+0.12 um short of the pins and whose obstructions are opened 0.2 um around
+them (flow/common/lef_pin_holes.py), because a turned fakeram pin cannot
+otherwise be reached (runs/det_top_route_1.rst, det_top_route_3.rst).
+Sign-off holds the layout to those copies. The fakerams have no layout.
 
 `python3 model/test_model.py` runs the reference model's self-test, and
 `python3 tests/cases/make_cases.py` regenerates the testbench vectors.
