@@ -166,6 +166,25 @@ foreach inst [$block getInsts] {
     }
 }
 
+# ROWS UNDER THE STRIP
+# The rows between the die edge and the lower SRAMs reach the grid only at
+# their ends, and cells there dropped 38 mV (5.5%), so they are removed
+set strip_bottom inf
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] in $macros} {
+        set strip_bottom [expr {min($strip_bottom, [[$inst getBBox] yMin])}]
+    }
+}
+set strip_bottom [expr {$strip_bottom - $halo}]
+set rows_removed 0
+foreach row [$block getRows] {
+    if {[[$row getBBox] yMax] <= $strip_bottom} {
+        odb::dbRow_destroy $row
+        incr rows_removed
+    }
+}
+puts "rows under the SRAM strip removed: $rows_removed"
+
 # TAPS
 tapcell -distance $tap_distance \
     -tapcell_master TAPCELL_ASAP7_75t_[vt_tag [lindex $vt_list 0]] \
