@@ -185,3 +185,11 @@ are ideal, so hold figures there are only a sanity check.
      - 0
      - 0
      - 6,425.4 cells in 105,293.0
+   * - `det_top_route_4 <det_top_route_4.rst>`_
+     - global route without the rows under the SRAM strip, repaired in two rounds
+     - +2.8
+     - 0
+     - +10.0
+     - 0
+     -
+     -

@@ -26,13 +26,17 @@ pin_access
 global_route -congestion_iterations 100 -congestion_report_file $build_dir/5_1_grt_congestion.rpt -verbose
 
 # REPAIR
-estimate_parasitics -global_routing
-repair_design
-repair_timing -setup -hold -hold_margin $hold_margin_ps
-global_route -start_incremental
-detailed_placement
-check_legal
-global_route -end_incremental -congestion_report_file $build_dir/5_1_grt_congestion_repair.rpt
+# The hold buffers and their legalization reroute some nets the long way, so
+# the top is repaired a second time on the new routes
+foreach round {1 2} {
+    estimate_parasitics -global_routing
+    repair_design
+    repair_timing -setup -hold -hold_margin $hold_margin_ps
+    global_route -start_incremental
+    detailed_placement
+    check_legal
+    global_route -end_incremental -congestion_report_file $build_dir/5_1_grt_congestion_repair_$round.rpt
+}
 global_connect
 check_supplies
 
