@@ -30,6 +30,10 @@ Changes
   flop after its own register (det_top_signoff_1). The netlist grows by 0.4%
   in area (4,923.5 um2).
 
+The pictures below are kept up to date with the latest top pass
+(det_top_route_4), whose layout differs from this one only in the rows under
+the SRAM strip and the repair at global route.
+
 .. image:: pictures/det_top_place.png
 
 Placement to global route

@@ -34,3 +34,35 @@ that database read -93.8 ps, and a second setup repair with its incremental
 route brought it to +2.2 ps. The global route stage now repairs twice,
 each round with its incremental route. Run again so, it gives +2.8 ps of
 setup and +10.0 ps of hold, with 51 more hold buffers in the second round.
+
+Detailed route and final stage
+------------------------------
+
+The router cleared every marker in its sixth pass (12 threads, 54 min with
+fill, GDS merge and extraction, the default ``TOP_ROUTE_ALLOWED_MARKERS`` of
+0)::
+
+    14,561 -> 1,886 -> 1,355 -> 62 -> 1 -> 1 -> 0
+
+.. list-table::
+   :header-rows: 1
+
+   * - final stage's report
+     - det_top_route_3
+     - this run
+   * - setup WNS / TNS at SS (ps)
+     - -16.0 / -22.8
+     - -11.9 / -12.2
+   * - hold WNS at FF (ps)
+     - -12.9
+     - -13.8
+   * - pins over the slew limit at SS
+     - 138
+     - 133
+   * - det_clk latency at the registers, SS (ps)
+     - 274.1 to 674.7
+     - 240.8 to 666.2
+
+.. image:: pictures/det_top_place.png
+
+.. image:: pictures/det_top_route.png

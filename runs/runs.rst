@@ -186,10 +186,18 @@ are ideal, so hold figures there are only a sanity check.
      - 0
      - 6,425.4 cells in 105,293.0
    * - `det_top_route_4 <det_top_route_4.rst>`_
-     - global route without the rows under the SRAM strip, repaired in two rounds
-     - +2.8
+     - synthesis to GDS without the rows under the SRAM strip, global route repaired in two rounds
+     - -11.9 (final stage's report; +2.8 at global route)
+     - -12.2
+     - -13.8
      - 0
-     - +10.0
+     - 0 router markers
+     - 6,466.1 cells in 105,293.0
+   * - `det_top_signoff_3 <det_top_signoff_3.rst>`_
+     - full sign-off of det_top_route_4 (FAIL on a stale open item for IR, which passes at 0.95%; open: slack, clocks, electrical) and flat timing
+     - -11.9 (flat -11.9)
+     - -12.2 (flat)
+     - -13.8 (flat -25.1)
      - 0
-     -
-     -
+     - 0
+     - 6,466.1 cells in 105,293.0
