@@ -87,3 +87,10 @@ min = 6000
 [[goal]]
 figure = "bench_latency_cycles"
 max = 160
+
+# Outline at the specification's 56% tile utilization, frozen at RTL freeze:
+# eight tiles of 7,540 um2 in two rows of four with 10 um channels over the
+# SRAM strip give 106,770 um2, and 1% more is allowed for the row and track grid
+[[goal]]
+figure = "die_area_um2"
+max = 108000
