@@ -20,7 +20,7 @@ COMMON := flow/common/platform.tcl flow/common/checks.tcl flow/common/scan.tcl
 design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
 
 .PHONY: all ci bench tile-bench test-floorplan-check test-flow-checks FORCE
-.PHONY: tile-synth tile-floorplan tile-place tile-cts tile-grt tile-route tile-final tile-views tile-signoff
+.PHONY: tile-synth tile-floorplan tile-place tile-cts tile-grt tile-route tile-route-eco tile-final tile-views tile-signoff
 .PHONY: tile-early tile-check tile-picture tile-route-picture tile-sizes
 .PHONY: top-synth top-early
 
@@ -36,6 +36,7 @@ tile-place: $(TILE)/3_place.odb
 tile-cts: $(TILE)/4_cts.odb
 tile-grt: $(TILE)/5_1_grt.odb
 tile-route: $(TILE)/5_route.odb
+tile-route-eco: $(TILE)/5_2_eco.odb
 tile-final: $(TILE)/6_final.odb
 
 $(TILE)/1_synth.stamp: FORCE
@@ -79,9 +80,18 @@ $(TILE)/5_route.stamp: $(TILE)/5_1_grt.odb FORCE
 $(TILE)/5_route.odb: $(TILE)/5_route.stamp
 	THREADS=$(ROUTE_THREADS) $(OPENROAD) -log $(TILE)/5_route.log flow/det_tile/route.tcl > /dev/null
 
+# Repair on extracted parasitics, with an incremental detailed route in each
+# round, so it takes the routing thread count
+$(TILE)/5_2_eco.stamp: $(TILE)/5_route.odb FORCE
+	@$(STAMP) $@ $< flow/det_tile/setup.tcl flow/det_tile/eco.tcl flow/common/route_eco.tcl \
+		constraints/det_tile.func.sdc $(COMMON) -- "$(OPENROAD_VERSION)" $(ROUTE_THREADS)
+
+$(TILE)/5_2_eco.odb: $(TILE)/5_2_eco.stamp
+	THREADS=$(ROUTE_THREADS) $(OPENROAD) -log $(TILE)/5_2_eco.log flow/det_tile/eco.tcl > /dev/null
+
 # Fill, the final database, netlist and parasitics, and the GDS with the cells
 # kept as instances
-$(TILE)/6_final.stamp: $(TILE)/5_route.odb FORCE
+$(TILE)/6_final.stamp: $(TILE)/5_2_eco.odb FORCE
 	@$(STAMP) $@ $< flow/det_tile/setup.tcl flow/det_tile/final.tcl constraints/det_tile.func.sdc $(COMMON) \
 		-- "$(OPENROAD_VERSION)" $(THREADS) "$(KLAYOUT_VERSION)"
 

@@ -4,7 +4,7 @@ source flow/common/checks.tcl
 set_thread_count $::env(THREADS)
 
 read_platform $clock_corners $vt_list
-read_db $build_dir/5_route.odb
+read_db $build_dir/5_2_eco.odb
 set ::clock_tree_built 1
 read_constraints constraints/det_tile.func.sdc
 set_propagated_clock [all_clocks]

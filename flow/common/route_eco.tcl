@@ -1,0 +1,267 @@
+# EXTRACTION
+# Extraction rewrites every wire in its own order and drops the router's
+# patches, so it runs in a session of its own on a written copy of the
+# database, and this session's wires stay as routed
+proc eco_extract {prefix corners} {
+    write_db ${prefix}_extract.odb
+    set script [join [list \
+        "if {\[catch {" \
+        "    read_db ${prefix}_extract.odb" \
+        "    extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules" \
+        "    write_spef $prefix.spef" \
+        "} message\]} {puts \$message; exit 1}" \
+        "exit 0"] "\n"]
+    exec openroad -no_init -log ${prefix}_extract.log << $script > /dev/null
+    file delete ${prefix}_extract.odb
+    foreach corner $corners {
+        read_spef -corner $corner $prefix.spef
+    }
+}
+
+proc eco_figures {setup_corner hold_corner} {
+    return [dict create \
+        setup [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $setup_corner] max]] \
+        hold [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $hold_corner] min]] \
+        slew [sta::max_slew_violation_count] \
+        cap [sta::max_capacitance_violation_count]]
+}
+
+# SNAPSHOTS
+proc eco_cells {} {
+    set cells {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    }
+    return $cells
+}
+
+proc eco_connections {} {
+    set nets {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] in {POWER GROUND}} continue
+        set pins {}
+        foreach iterm [$net getITerms] {
+            lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+        }
+        foreach bterm [$net getBTerms] {
+            lappend pins [$bterm getName]
+        }
+        dict set nets [$net getName] [lsort $pins]
+    }
+    return $nets
+}
+
+# A net is changed when its pins differ or one of its cells is new, resized,
+# moved or turned
+proc eco_changed_nets {cells connections} {
+    set now [eco_connections]
+    set changed {}
+    foreach net [[ord::get_db_block] getNets] {
+        set name [$net getName]
+        if {![dict exists $now $name]} continue
+        if {![dict exists $connections $name] || [dict get $connections $name] ne [dict get $now $name]} {
+            lappend changed $net
+            continue
+        }
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            set cell [$inst getName]
+            set state [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+            if {![dict exists $cells $cell] || [dict get $cells $cell] ne $state} {
+                lappend changed $net
+                break
+            }
+        }
+    }
+    return $changed
+}
+
+proc eco_count_changes {cells} {
+    set added 0
+    set resized 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {![dict exists $cells $name]} {
+            incr added
+        } elseif {[lindex [dict get $cells $name] 0] ne [[$inst getMaster] getName]} {
+            incr resized
+        }
+    }
+    return [list $added $resized]
+}
+
+# PLACEMENT
+# Only new and resized cells are legalized. Every other placed cell is locked
+# for the run, so that no routed cell moves.
+proc eco_place {cells} {
+    set locked {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[$inst getPlacementStatus] ne "PLACED"} continue
+        set name [$inst getName]
+        if {[dict exists $cells $name] && [lindex [dict get $cells $name] 0] eq [[$inst getMaster] getName]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+}
+
+# HOLD
+# repair_timing can leave a few hold endpoints short of the margin (RSZ-0064).
+# Each gets one delay cell in front of it per pass, provided its setup slack
+# stays clear of the setup margin. Path ends go stale once the timing is
+# updated, so their pins and slacks are read before any cell goes in.
+proc eco_mend_hold {hold_corner setup_margin hold_margin buffer} {
+    set inserted 0
+    set kept {}
+    foreach pass {1 2 3 4} {
+        set short {}
+        foreach end [find_timing_paths -path_delay min -scenes $hold_corner -slack_max $hold_margin \
+            -group_path_count 1000 -endpoint_path_count 1] {
+            lappend short [get_full_name [$end pin]] [sta::time_sta_ui [$end slack]]
+        }
+        set mended 0
+        foreach {name slack} $short {
+            if {$name in $kept} continue
+            set setup [get_property [sta::get_port_pin_error pin $name] slack_max]
+            if {$setup < $setup_margin + 2 * ($hold_margin - $slack)} {
+                puts [format "hold endpoint %s kept at %.1f ps, its setup slack is %.1f ps" $name $slack $setup]
+                lappend kept $name
+                continue
+            }
+            insert_buffer -load_pins $name -buffer_cell $buffer -buffer_name eco_hold -net_name eco_hold
+            incr mended
+        }
+        if {!$mended} break
+        incr inserted $mended
+    }
+    return $inserted
+}
+
+# ROUTING
+# An ECO route can stop on a pin without an access point (DRT-1231), also on
+# a net that was not changed. Its wires are removed and the route is run again.
+proc eco_route {prefix round options} {
+    set block [ord::get_db_block]
+    foreach attempt {1 2 3 4} {
+        utl::teeStringBegin
+        set failed [catch {
+            detailed_route -output_drc ${prefix}_drc_$round.rpt -verbose 1 {*}$options
+        } message]
+        set text [utl::teeStringEnd]
+        if {!$failed} {
+            return
+        }
+        set pins [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} $text]
+        if {![llength $pins]} {
+            error "detailed route failed: $message"
+        }
+        foreach {line name} $pins {
+            set iterm [$block findITerm $name]
+            set net [expr {$iterm ne "NULL" ? [$iterm getNet] : [[$block findBTerm $name] getNet]}]
+            puts "pin $name has no access point, rerouting [$net getName]"
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+    }
+    error "detailed route still finds pins without access points after $attempt attempts"
+}
+
+# ROUNDS
+proc eco_record {channel round figures added resized markers seconds} {
+    set line [format "round %d setup_ps %.1f hold_ps %.1f slew_pins %d cap_pins %d added %d resized %d markers %s seconds %d" \
+        $round [dict get $figures setup] [dict get $figures hold] [dict get $figures slew] [dict get $figures cap] \
+        $added $resized $markers $seconds]
+    puts $line
+    puts $channel $line
+    flush $channel
+}
+
+# Round 0 measures the routed input. Each later round repairs, places, routes
+# and measures again, until the figures are clean or the rounds run out.
+proc repair_routed {prefix args} {
+    sta::parse_key_args "repair_routed" args \
+        keys {-corners -setup_corner -hold_corner -setup_margin -hold_margin -rounds -hold_buffer -route_options} flags {}
+    sta::check_argc_eq0 "repair_routed" $args
+    foreach key {-corners -setup_corner -hold_corner -setup_margin -hold_margin -rounds -hold_buffer} {
+        if {![info exists keys($key)]} {
+            error "repair_routed needs $key"
+        }
+    }
+    set route_options [expr {[info exists keys(-route_options)] ? $keys(-route_options) : {}}]
+    set setup_margin $keys(-setup_margin)
+    set hold_margin $keys(-hold_margin)
+
+    set channel [open ${prefix}_rounds.rpt w]
+    set added 0
+    set resized 0
+    set markers -
+    set start [clock seconds]
+    set round 0
+    while 1 {
+        eco_extract $prefix $keys(-corners)
+        set figures [eco_figures $keys(-setup_corner) $keys(-hold_corner)]
+        eco_record $channel $round $figures $added $resized $markers [expr {[clock seconds] - $start}]
+        # Repair aims at the margins, but a round ends the loop once nothing
+        # fails, because each round reroutes the whole block
+        set clean [expr {[dict get $figures setup] >= 0 && [dict get $figures hold] >= 0
+            && [dict get $figures slew] == 0 && [dict get $figures cap] == 0}]
+        if {$clean || $round == $keys(-rounds)} break
+        incr round
+        set start [clock seconds]
+
+        # Repair
+        remove_fillers
+        set cells [eco_cells]
+        set connections [eco_connections]
+        global_route -start_incremental
+
+        # On a routed block the resizer takes its trees from the global routes,
+        # some of which miss a pin of a net inside one routing cell (RSZ-0074),
+        # and its buffer removal crashes. repair_design is given placement
+        # estimates for the nets it changes, and setup is repaired by sizing
+        # and pin swaps only.
+        est::set_parasitics_src placement
+        repair_design
+        repair_timing -setup -setup_margin $setup_margin -sequence "vt_swap,sizeup,swap"
+        repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin
+        set mended [eco_mend_hold $keys(-hold_corner) $setup_margin $hold_margin $keys(-hold_buffer)]
+        puts "round $round: $mended delay cells in front of hold endpoints"
+
+        # Placement and global route
+        eco_place $cells
+        global_route -end_incremental -congestion_report_file ${prefix}_congestion_$round.rpt
+        lassign [eco_count_changes $cells] added resized
+
+        # Detailed route
+        set changed [eco_changed_nets $cells $connections]
+        set cleared 0
+        foreach net $changed {
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+                incr cleared
+            }
+        }
+        puts "round $round: $added cells added, $resized resized, [llength $changed] nets changed, $cleared routed nets cleared"
+        eco_route $prefix $round $route_options
+        set markers [detailed_route_num_drvs]
+        if {$markers > 0} {
+            puts $channel "round $round markers $markers"
+            close $channel
+            write_db ${prefix}_failed.odb
+            error "round $round: detailed route left $markers violations"
+        }
+    }
+    if {$clean} {
+        puts $channel "clean after round $round"
+    } else {
+        puts $channel "not clean after $round rounds"
+    }
+    close $channel
+    return $clean
+}

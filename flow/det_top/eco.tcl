@@ -1,0 +1,44 @@
+source flow/det_top/setup.tcl
+source flow/common/platform.tcl
+source flow/common/checks.tcl
+source flow/common/route_eco.tcl
+set_thread_count $::env(THREADS)
+
+read_top_platform $clock_corners
+read_lef $tile_lef
+foreach corner $clock_corners {
+    read_liberty -corner $corner $tile_views/det_tile_$corner.lib
+}
+read_db $build_dir/5_route.odb
+set ::clock_tree_built 1
+read_constraints constraints/det_top.func.sdc
+set_propagated_clock [all_clocks]
+set_platform_rc
+set_wire_rc -clock -layer $clock_wire_layer
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use $dont_use_cells
+
+# REPAIR
+# The hold cell is the smallest buffer outside dont_use, in the slowest flavour
+set eco_rounds 3
+set setup_margin_ps 5
+set hold_buffer BUFx2_ASAP7_75t_R
+repair_routed $build_dir/5_2_eco -corners $clock_corners -setup_corner SS -hold_corner FF \
+    -setup_margin $setup_margin_ps -hold_margin $hold_margin_ps -rounds $eco_rounds -hold_buffer $hold_buffer
+check_legal
+global_connect
+check_supplies
+
+# TIMING
+check_constraints
+foreach corner $clock_corners {
+    report_checks -corner $corner -path_delay max -group_path_count 10 -format full_clock_expanded \
+        -digits 1 > $build_dir/5_2_eco_setup_$corner.rpt
+    report_checks -corner $corner -path_delay min -group_path_count 10 -format full_clock_expanded \
+        -digits 1 > $build_dir/5_2_eco_hold_$corner.rpt
+}
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build_dir/5_2_eco_electrical.rpt
+report_clock_skew -digits 1 > $build_dir/5_2_eco_skew.rpt
+report_timing_summary $build_dir/5_2_eco_timing.rpt
+report_floorplan $build_dir/5_2_eco.rpt
+write_db $build_dir/5_2_eco.odb
