@@ -7,8 +7,9 @@ through it: area and pins against the floorplan, timing budgets across the
 tile boundary and the corners, the clock and power plans, and the design's
 own hazards. Each finding below has its failing case, its severity, the fix
 now in the Nemophila-DET Specification, and the test or run that covers it.
-R1 to R10 come from the review of the plan and S1 to S3 from the review of
-the refined plan. D1 was found while the schedule proof was written, and D2
+R1 to R10 come from the review of the plan, S1 to S3 from the review of
+the refined plan, and C1 to C6 from the review of the top's clock
+distribution, which replaced the first pass's stock tree. D1 was found while the schedule proof was written, and D2
 in the reference model's test channel. Both are fixed.
 
 Testbench runs are named by their +test value. All ten runs pass on the
@@ -207,3 +208,72 @@ on any RTL assertion. "Passes in" names the runs that check an item, and
        decisions and at saturation, and the model checks every bound
        against its unwrapped value.
      - fixed, passes in all ten runs and in the self-test
+   * - C1
+     - An SRAM clock pin (25 fF, the load of about 50 flops) hung on a leaf
+       net of about 20 flops raises that net's slew from 39 to 97 ps at TT,
+       over the 60 ps clock slew limit, and makes its flops about 40 ps late
+       at SS. Port registers on such a net would fall outside sign-off's
+       58.8 ps.
+     - high
+     - Each SRAM clock pin has a driver of its own, beside the leaf buffer
+       of its nearest free flop and fed from the same net, so it is clocked
+       with that flop and no leaf net carries it.
+     - Clock stage of run det_top_route_5 (group arrivals in its log), TT
+       clock slew in sign-off's clocks check.
+     - fixed, see det_top_route_5
+   * - C2
+     - With about 640 ps of insertion, two top flops in different columns
+       share only the trunk, and 5% OCV on the 460 ps each does not share
+       costs about 46 ps at SS. The top's worst paths at placement had
+       +15.7 ps with ideal clocks.
+     - high
+     - No change to the plan. Setup is repaired after the clock tree with
+       propagated clocks and after global and detailed routing, and the
+       budget table counts OCV on 500 ps of unshared clock path.
+     - Setup at SS after the clock stage, global route and the post-route
+       repair stage of det_top_route_5, and sign-off's slack check.
+     - see det_top_route_5
+   * - C3
+     - Lining each tile pin up by the tile's largest insertion puts the
+       tile's flops up to about 60 ps before the top's. A tile output into
+       a top flop then needs about 100 ps of data delay at FF for hold and
+       has 65 to 70 ps.
+     - medium
+     - No change to the alignment. The tile's registers are clocked 230.5
+       to 268.7 ps after its pin at SS, 252.1 ps on average (det_tile
+       targets), so the view's 245.4 ps is close to their mean and the
+       early end is about 22 ps, not 60. Hold into a tile can be mended
+       only inside the tile, and hold out of a tile is mended by the top's
+       own hold repair, which sees the tile's clock-to-output through its
+       Liberty view.
+     - Hold at FF in the top's repair stages and sign-off, and flat timing
+       at FF in both modes on det_top_route_5.
+     - see det_top_route_5
+   * - C4
+     - The target script limited only the latest register, at 700 ps. A
+       register at 575 ps passes it and fails sign-off's 58.8 ps port skew,
+       and 700 ps is itself 60 ps from a 640 ps mean.
+     - low
+     - The target script also holds every det_clk register within 58.8 ps
+       of the mean at SS and FF.
+     - make targets-top, and make test-targets-top, where a register given
+       eight extra clock buffers fails it.
+     - fixed
+   * - C5
+     - The plan did not say that ring_clk gets a tree. With the tree builder
+       told to build below the det_clk taps only, ring_clk's 400 flops would
+       hang on the port's net with far over 60 ps of slew.
+     - low
+     - The tree builder builds ring_clk's whole tree, as stated in the
+       specification.
+     - Clock stage of det_top_route_5 (ring_clk arrivals in its latency
+       report), sign-off's clocks check.
+     - fixed, see det_top_route_5
+   * - C6
+     - The integration notes gave no det_clk insertion, though the port
+       budgets count from the registers' mean arrival, now about 640 ps at
+       SS, twice the 300 ps assumed before.
+     - low
+     - The integration notes give the planned arrivals at each corner.
+     - Integration notes, clocks and resets.
+     - fixed

@@ -116,6 +116,28 @@ The two resets are independent. A det_clk reset alone clears the detector and
 its registers but not the ring, and a ring_clk reset alone leaves the
 detector's traffic running.
 
+The port budgets count from the mean det_clk arrival at det_top's registers,
+so the equalizer's and the decoder's clocks should arrive with it. The tile
+pins are clocked earlier by each tile's own insertion (Nemophila-DET
+Specification, section Top clock distribution).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Planned det_clk arrival from the det_clk pin
+     - SS (ps)
+     - FF (ps)
+   * - det_top's registers, mean
+     - 640
+     - 395
+   * - det_top's registers, largest distance from the mean
+     - 58.8 at most
+     - 58.8 at most
+   * - tile det_clk pins
+     - 395
+     - 248
+
 
 Scan
 ====

@@ -23,7 +23,10 @@ set_global_routing_layer_adjustment M3 0.45
 set_global_routing_layer_adjustment M4 0.2
 set_global_routing_layer_adjustment M5-M7 0.15
 pin_access
-global_route -congestion_iterations 100 -congestion_report_file $build_dir/5_1_grt_congestion.rpt -verbose
+# Resistance-aware layer assignment puts the long buses to the upper tiles on
+# M7 over the lower tiles, instead of M5 and M6 up the column channels
+global_route -congestion_iterations 100 -congestion_report_file $build_dir/5_1_grt_congestion.rpt -verbose \
+    -resistance_aware
 
 # REPAIR
 # The hold buffers and their legalization reroute some nets the long way, so

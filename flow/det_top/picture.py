@@ -14,6 +14,7 @@ options.lefdef_config.instance_property_name = "name"
 routed = "wires" in globals()
 if routed:
     options.lefdef_config.produce_special_routing = False
+    options.lefdef_config.net_property_name = "net"
 
 view = pya.LayoutView()
 view.load_layout(layout, options, True)
@@ -91,7 +92,27 @@ if routed:
                 properties.name = name
                 view.insert_layer(view.end_layers(), properties)
 
+# CLOCK DISTRIBUTION
+# The trunk, both H-trees and the taps, drawn over every other layer
+if routed:
+    trunk = design.layer(pya.LayerInfo(2000, 0, "clock trunk"))
+    for name, _ in metals:
+        for index in design.layer_indexes():
+            if design.get_info(index).name != name:
+                continue
+            for shape in top.shapes(index).each():
+                net = str(shape.property("net") or "")
+                if net.startswith(("clktrunk", "clktile", "clkreg")):
+                    top.shapes(trunk).insert(shape.bbox().enlarged(int(0.6 / design.dbu), int(0.6 / design.dbu)))
+    properties = pya.LayerPropertiesNode()
+    properties.source = "2000/0@1"
+    properties.fill_color = 0x000000
+    properties.frame_color = 0x000000
+    properties.dither_pattern = 0
+    properties.name = "clock trunk"
+    view.insert_layer(view.end_layers(), properties)
+
 view.max_hier_levels = 1
 view.set_config("cell-box-visible", "false")
 view.zoom_fit()
-view.save_image(picture, 1000, 540)
+view.save_image(picture, 2000, 1080)

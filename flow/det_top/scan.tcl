@@ -1,17 +1,47 @@
-# Order a band of flops in columns 3 um wide, up one column and down the next
-proc serpentine {entries {column_um 3.0}} {
-    set column [ord::microns_to_dbu $column_um]
-    set keyed {}
-    foreach entry $entries {
-        lassign $entry x y inst
-        set index [expr {$x / $column}]
-        lappend keyed [list $index [expr {$index % 2 ? -$y : $y}] $inst]
-    }
+# Order flops by nearest neighbour, walking back from the point where the
+# chain leaves them. A slice of the strip also holds repeater flops in the
+# channels 40 to 130 um above the band, and ordering by columns put a hop
+# between the band and a channel into almost every column.
+proc nearest_order {entries end_x end_y} {
+    set left $entries
     set ordered {}
-    foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
-        lappend ordered [lindex $entry 2]
+    set x $end_x
+    set y $end_y
+    while {[llength $left]} {
+        set best_index 0
+        set best_distance inf
+        set index 0
+        foreach entry $left {
+            lassign $entry flop_x flop_y
+            set distance [expr {abs($flop_x - $x) + abs($flop_y - $y)}]
+            if {$distance < $best_distance} {
+                set best_distance $distance
+                set best_index $index
+            }
+            incr index
+        }
+        lassign [lindex $left $best_index] x y inst
+        lappend ordered $inst
+        set left [lreplace $left $best_index $best_index]
     }
-    return $ordered
+    return [lreverse $ordered]
+}
+
+proc report_hops {name flops} {
+    set longest 0
+    set total 0
+    set previous {}
+    foreach inst $flops {
+        lassign [$inst getLocation] x y
+        if {[llength $previous]} {
+            set hop [expr {abs($x - [lindex $previous 0]) + abs($y - [lindex $previous 1])}]
+            set total [expr {$total + $hop}]
+            set longest [expr {max($longest, $hop)}]
+        }
+        set previous [list $x $y]
+    }
+    puts [format "%s: %d flops, %.0f um of hops, longest %.1f um" $name [llength $flops] \
+        [ord::dbu_to_microns $total] [ord::dbu_to_microns $longest]]
 }
 
 # A chain must not end on the first stage of a synchronizer, so the last flop
@@ -73,19 +103,22 @@ proc stitch_top_chains {count} {
         set chain [lindex [list [expr {2 * $column}] [expr {2 * $column + 1}] \
             [expr {2 * $column + 8}] [expr {2 * $column + 9}]] [expr {$slice % 4}]]
         set band [lrange $detector [expr {$slice * $total / $chains}] [expr {($slice + 1) * $total / $chains - 1}]]
-        set flops [end_off_synchronizer [serpentine $band]]
-
         set tile [lindex $tiles [expr {$chain / 2}]]
         set tile_pin [$tile findITerm "scan_in\[[expr {$chain % 2}]\]"]
+        lassign [$tile_pin getAvgXY] found pin_x pin_y
+        set flops [end_off_synchronizer [nearest_order $band $pin_x $pin_y]]
+        report_hops "scan chain $chain" $flops
         set feed [$tile_pin getNet]
         $tile_pin disconnect
         $tile_pin connect [link_flops $feed $flops]
         puts "scan chain $chain: [llength $flops] flops into [[$tile_pin getInst] getName]"
     }
 
-    set flops [end_off_synchronizer [serpentine $ring]]
-    set last [link_flops [[$block findBTerm "scan_in\[$chains\]"] getNet] $flops]
     set scan_out [$block findBTerm "scan_out\[$chains\]"]
+    set box [[lindex [$scan_out getBPins] 0] getBBox]
+    set flops [end_off_synchronizer [nearest_order $ring [$box xMin] [$box yMin]]]
+    report_hops "scan chain $chains" $flops
+    set last [link_flops [[$block findBTerm "scan_in\[$chains\]"] getNet] $flops]
     set tied [$scan_out getNet]
     $scan_out disconnect
     $scan_out connect $last
