@@ -777,18 +777,83 @@ the ACS, survivor and reliability registers are gated on the step enable, the
 a-priori rows on capture and the coefficient registers on write or commit.
 The top gates per unit where it pays.
 
-At the top, det_clk enters on the west edge and its tree is built for the
-top's flops and clock gates alone. Each SRAM then joins the leaf net of its
-nearest flop, and each tile joins the tree net whose arrival best leads the
-registers' mean by the tile's own insertion delay (about 245 ps at SS, from
-its Liberty view). The east tiles are about 450 um of wire from the clock pin,
-and at SS a buffered M5 clock wire costs about 50 ps per 100 um, so no tap can
-bring their flops level with the top's. They are clocked up to about 130 ps
-after the top's mean (run det_top_route_2). The tile port budget above leaves
-about 620 ps for that on setup, and hold at the tile inputs is repaired with
-buffers. A trunk of its own from the clock pin to the tiles was tried on the
-placed top and came out later still at the east tiles (413 ps at the pin of
-g_tile[7], against 382 ps from the register tree).
+Top clock distribution
+----------------------
+
+det_clk enters on the west edge. Its top-level distribution is built by the
+flow from the floorplan, and the tree builder adds only the leaf trees:
+
+- A trunk of BUFx12f buffers, at most 60 um apart, runs up the west edge to
+  the channel above the SRAM strip and east along it to the centre of the
+  tile columns. Every det_clk path shares this trunk.
+- There the tile H-tree splits twice along the channel to the four tile
+  columns. Each column drives one buffer next to the lower tile's pin and one
+  in the channel between the rows, next to the upper tile's pin.
+- The register H-tree starts at the same point. It splits three times along
+  the channel into eight columns over the registers' span. Each column has a
+  tap over the band, one in the channel above the strip and one in the
+  channel between the rows, and each register joins the nearest tap of its
+  column. The clock gates of a column have a tap of their own.
+- The tree builder builds a leaf tree below each tap and below each clock
+  gate, and the whole tree of ring_clk, which stays in the west end of the
+  strip.
+- Each SRAM clock pin (25 fF, the load of about 50 flops) gets a driver of
+  its own, of the leaf buffers' size, on the net that feeds the leaf buffer
+  of its nearest free flop. It is then clocked with that flop. On a leaf
+  net itself it would take the net's slew past 60 ps at TT.
+
+The flops behind a clock gate are clocked later than free flops, by the
+gate and the tree below it (about 100 ps at SS). Delay buffers close that
+gap. The flops behind each gate form a group, as do the flops of each free
+tap. Every group gets delay buffers at its gate or tap until its mean
+arrival is level with the latest group's, in steps of about 25 to 30 ps. Then each
+tile pin gets delay buffers until it leads the registers' mean arrival by
+the tile's own insertion delay, and the registers' root gets them instead if
+even the latest tile pin comes too late. Arrivals are taken at SS with
+placement parasitics, as the mean of early and late arrival.
+
+A tile pin leads by the tile's largest insertion (its max_clock_tree_path),
+not by the mean of its registers, so the tile's flops are clocked at or
+before the top's. Hold on a path into a tile can only be mended inside the
+tile, and this alignment gives it the margin. Hold on a path out of a tile
+then needs delay at the top, where the top's hold repair sees it through the
+tile's Liberty view.
+
+The insertion delay follows from this structure. Each tile's own tree takes
+245 ps at SS (the mean of the rise and fall max_clock_tree_path of its
+Liberty view, 147 ps at FF). The farthest tile pin is about 480 um of wire
+from the clock pin, so the tile pins are clocked at about 370 ps at SS. The
+registers must then be clocked at about 370 + 245 = 615 ps. The register
+H-tree and a free tap's leaf tree give about 470 ps, a gate's leaf tree
+about 600 ps, and the delay buffers bring the rest level.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Planned det_clk arrival (mean of early and late)
+     - SS (ps)
+     - FF (ps)
+   * - tile pins
+     - 370 to 385
+     - 240
+   * - tile registers (pin plus the tile's own tree)
+     - 615 to 630
+     - 387
+   * - top registers, mean
+     - 640
+     - 395
+   * - top registers, spread
+     - 60
+     - 40
+   * - target script limit on the latest top register
+     - 700
+     -
+
+The figures are from the clock stage of a placed top (placement
+parasitics), so routing will move them by some tens of ps. Sign-off's limit
+on port registers (within 58.8 ps of the mean) holds because every register
+group is balanced, and not only those at the ports.
 
 
 Floorplan
@@ -977,11 +1042,11 @@ estimate, to be replaced by the flat timing of the first routed database.
    * - skew between port registers (each within 30 ps of the mean)
      - -60
      -
-   * - OCV on about 300 ps of clock insertion on each side
-     - -30
+   * - OCV on about 500 ps of clock path that the two flops do not share
+     - -50
      -
    * - available for data
-     - 1051
+     - 1031
      -
    * - scan flop clock to Q at SS
      - 100
@@ -999,8 +1064,8 @@ estimate, to be replaced by the flat timing of the first routed database.
      -
      - 429
 
-The path needs 429 ps of the 1051 ps available, so it closes with about
-620 ps to spare. We split it at the tile pin. The tile's constraints set an
+The path needs 429 ps of the 1031 ps available, so it closes with about
+600 ps to spare. We split it at the tile pin. The tile's constraints set an
 input delay of 0.80 ns and an output delay of 0.80 ns on every det_clk port,
 relative to the mean clock arrival at the port registers, with minimum
 delays of 0. Inside, an input then has 1176 - 800 - 35 = 341 ps for about
@@ -1141,11 +1206,104 @@ L = 3 is 999 cells over the planned 28,000, L = 4 is 5,614 over and L = 2 is
 cells alone, with the plain adder map, is superseded by these. The counts
 move with every RTL change and come from one snapshot of the tile RTL.
 
-The top was first estimated at about 15,000 cells of its own, and its planned
-count is 30,000, which the size check allows to grow to 1.5 times. Its
-synthesis with the tiles as black boxes maps 38,265 cells, macros aside (run
-det_top_place), 28% above the planned count. The repeater registers are kept
-once per tile instead of merged, which adds 280 flops to that count.
+The top was first estimated at about 15,000 cells of its own. Its planned
+size is 38,609 cells at synthesis, tiles and SRAMs aside, in the flat netlist
+that the flow maps with the tiles as black boxes (run det_top_signoff_3).
+Without buffers and ties that is 36,347 cells, which the size check holds to
+1.5 times the 30,000 cells of the locked limits. The locked count is a ceiling
+at twice the first estimate and is not restated. The repeater registers are
+kept once per tile instead of merged, which adds 280 flops to the count.
+
+Synthesis flattens the top, so its breakdown by unit comes from the same
+synthesis with the hierarchy kept (make top-unit-sizes). Each unit is then
+mapped on its own, so no constant propagates and no logic is shared across
+unit ports, and the units add up to 46,901 cells, 8,292 (21%) more than the
+flat netlist. The difference includes 1,610 buffers and ties and 163 flops.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 16 16 16
+
+   * - Unit
+     - Instances
+     - Cells
+     - Flops
+     - Buffers and ties
+   * - input and packer (det_input)
+     - 1
+     - 1,779
+     - 232
+     - 129
+   * - sample buffer (det_sample_buffer)
+     - 1
+     - 4,279
+     - 348
+     - 623
+   * - scheduler (det_scheduler)
+     - 1
+     - 2,038
+     - 433
+     - 136
+   * - feeders (det_feeder)
+     - 8
+     - 20,805
+     - 3,128
+     - 1,054
+   * - a-priori broadcast (det_prior_dist)
+     - 1
+     - 441
+     - 62
+     - 20
+   * - LLR collectors (det_llr_collect)
+     - 8
+     - 6,080
+     - 1,440
+     - 1,280
+   * - reorder buffer (det_reorder)
+     - 1
+     - 4,983
+     - 554
+     - 354
+   * - gearbox (det_gearbox)
+     - 1
+     - 1,381
+     - 352
+     - 81
+   * - ring stations (det_ring_station)
+     - 9
+     - 3,817
+     - 673
+     - 178
+   * - top registers and commit (det_top_regs)
+     - 1
+     - 236
+     - 45
+     - 12
+   * - reset synchronizers (det_reset)
+     - 1
+     - 15
+     - 6
+     - 0
+   * - repeaters and scale register (det_top)
+     - 1
+     - 1,047
+     - 496
+     - 5
+   * - sum of the units
+     -
+     - 46,901
+     - 7,769
+     - 3,872
+   * - flat netlist
+     -
+     - 38,609
+     - 7,606
+     - 2,262
+
+The first estimate is exceeded mostly by the eight feeders and the eight LLR
+collectors, which take 20,805 and 6,080 cells, 57% of the sum. Each feeder
+holds 391 flops, 156 of them in its four-word store, and each collector holds
+180.
 
 Placed timing
 -------------

@@ -108,7 +108,8 @@ TARGETS_TOP_ODB ?= $(TOP)/6_final.odb
 TARGETS_TOP_SPEF ?= $(TOP)/6_final.spef
 TARGETS_VIEWS ?= $(TOP)/views
 VT_STAGE ?= baseline
-TARGETS_TILE = LEVEL=det_tile ODB=$(1) SPEF=$(2) TABLE=$(3).txt VT_STAGE=$(4) \
+TARGETS_TILE_PLACE_REPORT ?= $(TILE)/3_place.rpt
+TARGETS_TILE = LEVEL=det_tile ODB=$(1) SPEF=$(2) TABLE=$(3).txt VT_STAGE=$(4) PLACE_REPORT=$(if $(5),$(5),$(TARGETS_TILE_PLACE_REPORT)) \
 	$(OPENROAD) -threads 1 -log $(3).log scripts/targets.tcl > /dev/null
 TARGETS_TOP = LEVEL=det_top ODB=$(1) SPEF=$(2) TABLE=$(3).txt VT_STAGE=$(4) FLOORPLAN_LOG=$(strip $(5)) TILE_VIEWS=$(strip $(6)) \
 	$(OPENROAD) -threads 1 -log $(3).log scripts/targets.tcl > /dev/null
@@ -179,6 +180,9 @@ test-targets-tile: $(TARGETS_TEST_TILE_ODB)
 	ODB=$< OUT=$(TARGETS_CASES)/tile/all_slvt.odb $(OPENROAD) -threads 1 tests/cases/targets/all_slvt.tcl > /dev/null
 	! $(call TARGETS_TILE,$(TARGETS_CASES)/tile/all_slvt.odb,,$(TARGETS_CASES)/tile/all_slvt,recovered)
 	grep -qE "FAIL SLVT share 100.0% of [0-9]+ cells, not <= 25.0%" $(TARGETS_CASES)/tile/all_slvt.log
+	grep -v "^utilization_pct" $(TARGETS_TILE_PLACE_REPORT) > $(TARGETS_CASES)/tile/no_utilization.rpt
+	! $(call TARGETS_TILE,$<,,$(TARGETS_CASES)/tile/no_utilization,baseline,$(TARGETS_CASES)/tile/no_utilization.rpt)
+	grep -qF "FAIL $(TARGETS_CASES)/tile/no_utilization.rpt has no utilization_pct line" $(TARGETS_CASES)/tile/no_utilization.log
 	@echo "tile targets failed on every bad input"
 
 test-targets-top: $(TARGETS_TEST_TOP_ODB)
@@ -193,4 +197,43 @@ test-targets-top: $(TARGETS_TEST_TOP_ODB)
 	! $(call TARGETS_TOP,$(TARGETS_CASES)/top/wide_channel.odb,,$(TARGETS_CASES)/top/wide_channel,baseline,\
 		$(TARGETS_CASES)/top/check_wide_channel.log,$(TARGETS_TEST_VIEWS))
 	grep -qF "FAIL a channel between tiles is 12.00 um wide, more than 10.0 um" $(TARGETS_CASES)/top/wide_channel.log
+	ODB=$< OUT=$(TARGETS_CASES)/top/late_register.odb $(OPENROAD) -threads 1 tests/cases/targets/late_register.tcl > /dev/null
+	! $(call TARGETS_TOP,$(TARGETS_CASES)/top/late_register.odb,,$(TARGETS_CASES)/top/late_register,baseline,\
+		$(TARGETS_CASES)/top/check_floorplan.log,$(TARGETS_TEST_VIEWS))
+	grep -qE "FAIL det_clk latency at registers at (SS|FF) has a register [0-9.]+ ps from the mean, more than 58.8 ps" \
+		$(TARGETS_CASES)/top/late_register.log
 	@echo "top targets failed on every bad input"
+
+# UNIT SIZES
+# The top synthesized as the flow does it but with its hierarchy kept, counted
+# by unit against the flow's flat count
+.PHONY: top-unit-sizes test-top-unit-sizes
+
+UNIT_SIZES := build/unit_sizes
+UNIT_SIZES_FLAT ?= $(TOP)/synth_stat.rpt
+UNIT_SIZES_FLAT_NETLIST ?= $(TOP)/1_synth.v
+UNIT_SIZES_REPORT = python3 scripts/unit_sizes.py --hierarchy $(1) --flat $(2)
+
+top-unit-sizes:
+	mkdir -p $(UNIT_SIZES)
+	rm -f $(UNIT_SIZES)/unit_stat.json $(UNIT_SIZES)/unit_sizes.txt
+	WORK=$(UNIT_SIZES) yosys -q -l $(UNIT_SIZES)/synth.log -c scripts/unit_sizes.tcl
+	$(call UNIT_SIZES_REPORT,$(UNIT_SIZES)/unit_stat.json,$(UNIT_SIZES_FLAT)) | tee $(UNIT_SIZES)/unit_sizes.txt
+
+# BAD INPUTS FOR THE UNIT SIZES
+# Made from the statistics of top-unit-sizes and of the flow's synthesis
+UNIT_CASES := $(UNIT_SIZES)/cases
+
+test-top-unit-sizes: $(UNIT_SIZES)/unit_stat.json $(UNIT_SIZES_FLAT) $(UNIT_SIZES_FLAT_NETLIST)
+	rm -rf $(UNIT_CASES)
+	mkdir -p $(UNIT_CASES)
+	grep -v " cells$$" $(UNIT_SIZES_FLAT) > $(UNIT_CASES)/no_total.rpt
+	! $(call UNIT_SIZES_REPORT,$(UNIT_SIZES)/unit_stat.json,$(UNIT_CASES)/no_total.rpt) > $(UNIT_CASES)/no_total.log
+	grep -qF "FAIL $(UNIT_CASES)/no_total.rpt has no cell total for det_top" $(UNIT_CASES)/no_total.log
+	sed 's/"INVx1_ASAP7_75t_R"/"INVx1_OTHER"/' $(UNIT_SIZES)/unit_stat.json > $(UNIT_CASES)/unknown_cell.json
+	! $(call UNIT_SIZES_REPORT,$(UNIT_CASES)/unknown_cell.json,$(UNIT_SIZES_FLAT)) > $(UNIT_CASES)/unknown_cell.log
+	grep -qE "FAIL unknown cell type INVx1_OTHER in det_" $(UNIT_CASES)/unknown_cell.log
+	yosys -q -p "read_verilog $(UNIT_SIZES_FLAT_NETLIST); tee -q -o $(UNIT_CASES)/flat.json stat -json"
+	! $(call UNIT_SIZES_REPORT,$(UNIT_CASES)/flat.json,$(UNIT_SIZES_FLAT)) > $(UNIT_CASES)/flat.log
+	grep -qF "FAIL det_top has no submodules, the hierarchy was not kept" $(UNIT_CASES)/flat.log
+	@echo "unit sizes failed on every bad input"

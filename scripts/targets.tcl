@@ -5,11 +5,14 @@ set odb $::env(ODB)
 set table $::env(TABLE)
 set spef [expr {[info exists ::env(SPEF)] ? $::env(SPEF) : ""}]
 set recovered [expr {[info exists ::env(VT_STAGE)] && $::env(VT_STAGE) eq "recovered"}]
+set place_report [expr {[info exists ::env(PLACE_REPORT)] ? $::env(PLACE_REPORT) : ""}]
 
 # TARGETS
 # The tile is sized at 56% and may move 6 points either way through repair.
-# The tile port budget assumes about 300 ps of clock insertion on each side of
-# a tile pin. The Vt shares bind only after leakage recovery.
+# The tile keeps about 300 ps of insertion. The top's registers are clocked
+# after the tile pins by the tile's own insertion, about 640 ps in all at SS,
+# and every register must stay within sign-off's port skew of the mean. The
+# Vt shares bind only after leakage recovery.
 set targets {
     det_tile {
         utilization {56 50 62}
@@ -18,7 +21,8 @@ set targets {
     det_top {
         max_channel 10.0
         channels 8
-        insertion_ps 300
+        insertion_ps 700
+        spread_ps 58.8
     }
 }
 set slvt_most 25.0
@@ -134,12 +138,31 @@ set kinds {CORE_SPACER "fill and decap" CORE_WELLTAP taps CORE_ANTENNACELL "ante
 set excluded [join [lmap {type count} $left_out {format "%d %s" $count [dict get $kinds $type]}] ", "]
 
 # UTILIZATION
+# The target counts as floorplanning does, the synthesized and scan cells
+# over the core at placement, from the placement stage's report. The final
+# figure, with the clock tree and repair, stands beside it.
 if {[dict exists $target utilization]} {
+    set placed ""
+    if {![file readable $place_report]} {
+        fail "$place_report is missing"
+    } else {
+        set channel [open $place_report]
+        regexp -line {^utilization_pct ([0-9.]+)$} [read $channel] -> placed
+        close $channel
+        if {$placed eq ""} {
+            fail "$place_report has no utilization_pct line"
+        }
+    }
+    lassign [dict get $target utilization] planned low high
+    if {$placed eq ""} {
+        row "utilization at placement" "$planned% ($low to $high%)" "not measured" FAIL
+    } else {
+        row "utilization at placement" "$planned% ($low to $high%)" "$placed%" \
+            [judge [expr {$placed >= $low && $placed <= $high}] [format "utilization at placement %s%% outside %s to %s%%" $placed $low $high]]
+    }
     set core [$block getCoreArea]
     set utilization [expr {100.0 * $cell_area / ([$core dx] * double([$core dy]))}]
-    lassign [dict get $target utilization] planned low high
-    row "utilization" "$planned% ($low to $high%)" [format %.1f%% $utilization] \
-        [judge [expr {$utilization >= $low && $utilization <= $high}] [format "utilization %.1f%% outside %s to %s%%" $utilization $low $high]]
+    row "utilization, final" "-" [format %.1f%% $utilization] -
 }
 
 # CHANNELS
@@ -180,7 +203,7 @@ proc spread {times} {
     set mean [expr {[tcl::mathop::+ {*}$ps] / [llength $ps]}]
     return [list [tcl::mathfunc::min {*}$ps] $mean [tcl::mathfunc::max {*}$ps]]
 }
-proc latency_row {name pins corner {limit ""}} {
+proc latency_row {name pins corner {limit ""} {spread_limit ""}} {
     set times [dict values [dict map {pin found} $pins {dict get $found $corner}]]
     lassign [spread $times] least mean most
     set measured [format "%.1f / %.1f / %.1f ps, skew %.1f ps, %d pins" $least $mean $most [expr {$most - $least}] [llength $times]]
@@ -189,6 +212,11 @@ proc latency_row {name pins corner {limit ""}} {
     } else {
         row "$name, $corner" "insertion <= $limit ps" $measured \
             [judge [expr {$most <= $limit}] [format "%s at %s has %.1f ps of insertion, more than %s ps" $name $corner $most $limit]]
+    }
+    if {$spread_limit ne ""} {
+        set off [expr {max($most - $mean, $mean - $least)}]
+        row "$name, $corner, farthest from the mean" "<= $spread_limit ps" [format "%.1f ps" $off] \
+            [judge [expr {$off <= $spread_limit}] [format "%s at %s has a register %.1f ps from the mean, more than %s ps" $name $corner $off $spread_limit]]
     }
 }
 
@@ -205,7 +233,8 @@ if {![dict exists $registers det_clk]} {
 } else {
     foreach corner $corners {
         latency_row "det_clk latency at registers" [dict get $registers det_clk] $corner \
-            [expr {$corner eq "SS" ? [dict get $target insertion_ps] : ""}]
+            [expr {$corner eq "SS" ? [dict get $target insertion_ps] : ""}] \
+            [expr {[dict exists $target spread_ps] ? [dict get $target spread_ps] : ""}]
     }
 }
 if {[dict exists $registers ring_clk]} {
