@@ -201,3 +201,27 @@ are ideal, so hold figures there are only a sanity check.
      - 0
      - 0
      - 6,466.1 cells in 105,293.0
+   * - `det_tile_signoff_5 <det_tile_signoff_5.rst>`_
+     - post-route repair with 8 ps of input hold margin, views timed over the det_clk slew, full sign-off (SIGNOFF PASS)
+     - +91.4
+     - 0
+     - +8.6
+     - 0
+     - 0
+     - 4,201.6 in 7,163.2
+   * - `det_top_clock_5 <det_top_clock_5.rst>`_
+     - new placement with nearest-neighbour scan order, clock distribution from the floorplan, global route
+     - +0.5 (global route)
+     - 0
+     - +10.0
+     - 0
+     - not routed
+     - 6,528.7 cells in 105,293.0
+   * - `det_top_route_5 <det_top_route_5.rst>`_
+     - detailed route of det_top_clock_5; post-route repair started, not finished
+     - -74.4 (first extraction, before repair)
+     -
+     - +2.2
+     - 0
+     - 0 router markers
+     - 6,572.9 cells in 105,293.0

@@ -3,18 +3,18 @@ det_tile,bench_latency_cycles,143
 det_tile,bench_llr_per_kcycle,6000
 det_tile,bench_traffic_end_ns,57134
 det_tile,bench_traffic_start_ns,54274
-det_tile,cell_area_um2,4196.27
+det_tile,cell_area_um2,4201.59
 det_tile,core_area_um2,7163.18
 det_tile,die_area_um2,7540.51
 det_tile,excepted_endpoints,0
 det_tile,exceptions,2
-det_tile,hold_slack_ns,0.005445
+det_tile,hold_slack_ns,0.00864
 det_tile,period_ns,1.176
-det_tile,power_mw,3.04288
-det_tile,setup_slack_ns,0.115893
+det_tile,power_mw,3.04313
+det_tile,setup_slack_ns,0.091432
 det_tile,synth_cells,30445
 det_tile,timed_endpoints,13972
-det_tile,wire_length_um,136667
+det_tile,wire_length_um,136779
 det_top,bench_latency_cycles,143
 det_top,bench_llr_per_kcycle,6000
 det_top,bench_traffic_end_ns,57134
