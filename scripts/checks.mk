@@ -237,3 +237,55 @@ test-top-unit-sizes: $(UNIT_SIZES)/unit_stat.json $(UNIT_SIZES_FLAT) $(UNIT_SIZE
 	! $(call UNIT_SIZES_REPORT,$(UNIT_CASES)/flat.json,$(UNIT_SIZES_FLAT)) > $(UNIT_CASES)/flat.log
 	grep -qF "FAIL det_top has no submodules, the hierarchy was not kept" $(UNIT_CASES)/flat.log
 	@echo "unit sizes failed on every bad input"
+
+# REORDER UNIT BENCH
+# The write arbitration of det_reorder against the round robin of the Specification
+.PHONY: reorder-bench test-reorder-bench
+
+REORDER := build/reorder
+
+reorder-bench:
+	mkdir -p $(REORDER)
+	python3 scripts/reorder_bench.py --work $(REORDER) 2>&1 | tee $(REORDER)/reorder_bench.log
+
+# Mutant 7 of the top's mutant check must fail it, on the order of the grants
+test-reorder-bench:
+	rm -rf $(REORDER)/cases/mutant_7
+	mkdir -p $(REORDER)/cases/mutant_7
+	cp -r rtl $(REORDER)/cases/mutant_7/
+	sed -i -f tests/cases/reorder/mutant_7.sed $(REORDER)/cases/mutant_7/rtl/top/det_reorder.v
+	! cmp -s rtl/top/det_reorder.v $(REORDER)/cases/mutant_7/rtl/top/det_reorder.v
+	! python3 scripts/reorder_bench.py --rtl $(REORDER)/cases/mutant_7 --work $(REORDER)/cases/mutant_7/sim \
+		> $(REORDER)/cases/mutant_7.log
+	grep -qE "FAIL test=.* granted to tile [0-7] after tile [0-7], passing tile [0-7], which asks" \
+		$(REORDER)/cases/mutant_7.log
+	@echo "reorder bench failed on mutant 7"
+
+# MUTANT PROOFS
+# Surviving mutants that no legal input shows, each proved equivalent to the RTL
+.PHONY: mutant-proofs test-mutant-proofs
+
+PROOFS := build/proofs
+MUTANT_PROOFS := top_17 top_21 tile_103
+
+# Every proof runs even when one fails
+mutant-proofs:
+	mkdir -p $(PROOFS)
+	failed=0; \
+	for case in $(MUTANT_PROOFS); do \
+		python3 scripts/mutant_proof.py $$case --work $(PROOFS) > $(PROOFS)/$$case.log 2>&1 || failed=1; \
+		grep -E "^(PROVED|FAIL) " $(PROOFS)/$$case.log || echo "FAIL $$case: no verdict, see $(PROOFS)/$$case.log"; \
+	done; \
+	exit $$failed
+
+# One mutation that the benches catch for each kind of harness, which must fail on a
+# counterexample and not on a tool error
+MUTANT_PROOF_CASE = ! python3 scripts/mutant_proof.py $(1) --work $(PROOFS) > $(PROOFS)/$(1).log 2>&1 && \
+	grep -qE "^FAIL $(1): an output or an invariant fails in cycle [0-9]+$$" $(PROOFS)/$(1).log
+
+test-mutant-proofs:
+	mkdir -p $(PROOFS)
+	$(call MUTANT_PROOF_CASE,bad_tile_9)
+	$(call MUTANT_PROOF_CASE,bad_acs_valid)
+	$(call MUTANT_PROOF_CASE,bad_top_reset)
+	@echo "mutant proofs failed on every bad input"

@@ -1,0 +1,55 @@
+// det_tile in functional mode, with scan_en held low as in the sign-off configurations.
+module det_tile_functional (
+  input det_clk,
+  input det_rst,
+  input [1:0] scan_in,
+  output [1:0] scan_out,
+  input feed_valid,
+  input feed_start,
+  input feed_window0,
+  input feed_rerun,
+  input feed_blank,
+  input [6:0] feed_sample,
+  input [6:0] feed_previous,
+  input prior_capture,
+  input prior_first,
+  input [29:0] prior_data,
+  input cfg_valid,
+  input cfg_write,
+  input [4:0] cfg_addr,
+  input [7:0] cfg_wdata,
+  output [7:0] cfg_rdata,
+  input cfg_commit,
+  input [7:0] cfg_scale,
+  output llr_valid,
+  output [5:0] llr_data
+);
+
+  det_tile tile (
+    .det_clk(det_clk),
+    .det_rst(det_rst),
+    .scan_en(1'b0),
+    .scan_in(scan_in),
+    .scan_out(scan_out),
+    .feed_valid(feed_valid),
+    .feed_start(feed_start),
+    .feed_window0(feed_window0),
+    .feed_rerun(feed_rerun),
+    .feed_blank(feed_blank),
+    .feed_sample(feed_sample),
+    .feed_previous(feed_previous),
+    .prior_capture(prior_capture),
+    .prior_first(prior_first),
+    .prior_data(prior_data),
+    .cfg_valid(cfg_valid),
+    .cfg_write(cfg_write),
+    .cfg_addr(cfg_addr),
+    .cfg_wdata(cfg_wdata),
+    .cfg_rdata(cfg_rdata),
+    .cfg_commit(cfg_commit),
+    .cfg_scale(cfg_scale),
+    .llr_valid(llr_valid),
+    .llr_data(llr_data)
+  );
+
+endmodule

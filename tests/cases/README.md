@@ -133,31 +133,48 @@ An idle cycle has det_rst, feed_valid, prior_capture, cfg_valid and cfg_commit l
 
 ## Known survivors
 
-Three mutants of the RTL survive these runs, numbered as in the sign-off mutant check at its default seed. We found no legal input sequence that shows them at the ports, so no case was added for them.
+Four mutants survive the sign-off mutant check at its default seed: 7, 17 and 21 of the top's draw and 103 of the tile's. Three of them change no output under any legal input, and each of those has an equivalence proof. Mutant 7 does change the output timing, but only in ways that the specification allows, so the reorder unit bench catches it instead of a run of the system bench.
 
-| mutant | place | why no run can catch it |
+| mutant | place and change | answer | result |
+|---|---|---|---|
+| top 7 | det_reorder.v:132, bit 1 of the round-robin mask of the odd RAM inverted (`8'hfd << pointer[1]`) | reorder unit bench (`make reorder-bench`) | caught in all 5 runs, a grant passes a tile that asks |
+| top 17 | det_acs.v:58, out_valid of tile 6 without its reset | proof top_17 (`make mutant-proofs`) | proved, about 10 minutes |
+| top 21 | det_top.v:305, prior_capture_repeat of tile 5 without its reset | proof top_21 | proved, about 2.5 minutes |
+| tile 103 | det_branch_metric.v:33, out_blank reset to 1 | proof tile_103 | proved, about 2.5 minutes |
+
+The check does not read these proofs or the unit bench, so its own figures stay as they were.
+
+| draw | caught by the system bench | with the tile testbench | survivors |
+|---|---|---|---|
+| top, all modules | 27 of 30 | not listed in det_top.toml | 7, 17, 21 |
+| top, control logic | 20 of 20 | not listed in det_top.toml | none |
+| tile, all modules | 30 of 30 | 30 of 30 | none |
+| tile, control logic | 18 of 20 | 19 of 20 | 103 |
+
+The tile's own sign-off run (`signoff run signoff/det_tile.toml --only mutants`) draws its mutants from det_tile alone. The tile testbench is listed there as an extra bench, so it counts for the mutant and coverage checks but not at a release. It alone catches 49 of the 50, all but mutant 103, and each of its two runs takes about 0.05 s. It catches mutant 98 (det_tile_feed.v:39, feed_start inverted as the condition of `feed_start ? feed_window0 : window0_active`) because it drives feed_window0 at random outside feed_start, so LLRs of steps 16 to 31 appear or vanish in the first window.
+
+### Equivalence proofs
+
+`scripts/mutant_proof.py CASE` takes a case from `mutant_proofs/`: a sed script that makes the mutant from the RTL, the lines that it must change, and the part of the design to prove on. Yosys reads the original and the mutated RTL, turns every clock gate into a flop enable and starts every flop at zero, as the check's own proof does. Where the case names a slice, only that part of the design is kept. Both sides get the same inputs, and every output of the part is compared in every cycle. Logic outside a slice is the same on both sides and reads only compared outputs of the slice, so its values can enter the slice as free inputs. ABC's dprove merges the flops that are equal on both sides by induction and hands the rest to PDR. top_17 runs it without retiming and interpolation, which only slowed its proof down. Only "Networks are equivalent" counts as a proof, and a counterexample, an undecided result or a time-out of 30 minutes fails the case.
+
+| case | part of the design | held or assumed |
 |---|---|---|
-| 17 | det_acs.v, out_valid of tile 6 without its reset | Without its reset, out_valid copies the valid flag of the branch metric stage, which is reset, so it clears one cycle late and one extra ACS step flag follows the first reset edge. That flag shifts the survivor paths once and loads the first reliability stage, but the step carries no emit flag, so no LLR leaves the tile. The ACS metrics are clocked from the branch metric stage, which is reset normally. Every window starts with a first step that rewrites all paths, and no window can start within a few cycles of a det reset |
-| 21 | det_top.v, prior_capture repeater of tile 5 without its reset | The repeater can pass one stale capture strobe at the first reset edge. That strobe reaches the a-priori store together with the tile's own reset, because the tile reset goes through the same two register stages, and the store ignores a capture during reset. This holds for a reset of any length, a single cycle included |
-| 7 | det_reorder.v, round-robin mask with bit 1 inverted | The mask change only reorders write grants on a RAM when the round-robin pointer rests on an idle collector and the collector just above it requests along with another one. A write still waits for at most one more round of the other requests. In the ten runs, in random input gaps and in input paced at 16 beats per 18 to 40 cycles, no write waited more than 5 cycles against the 10 cycles that a collector entry allows, and llr_valid had exactly the same timing as with the correct mask. Nothing at the ports depends on the order of the writes, so the change shows only if an entry overflows, which we could not provoke |
+| tile_103 | det_tile | scan_en low |
+| top_21 | tile 5 of det_top with its reset and prior_capture repeaters | nothing |
+| top_17 | det_tile without its ACS lists, coefficient registers and a-priori store | scan_en low, a legal feed |
 
-By the reasoning above, mutants 17 and 21 cannot change an output, but the mutant check's own proof does not settle them, so they stay listed as survivors. For mutant 7 we have no proof, only the measured margin, and a change in traffic that packs more collectors onto one RAM in the same cycle would be the place to look again.
+Sign-off holds scan_en low in functional mode ([[inserted]] in both configurations), and its check sets aside a mutant that shows only when scan_en rises. The legal feed of top_17 (`legal_feed.sv`) follows Nemophila-DET Interface, section Ports of det_tile, where a window is 112 or 128 feed beats with feed_start on the first, so the first beat after a det_rst starts a window. Blank steps occur only in the tail of a sector's last window (Nemophila-DET Specification, section Blank steps), so no window starts on one. The environment maps any input sequence onto one that keeps both rules and passes a legal sequence unchanged.
 
-The tile's own sign-off run (`signoff run signoff/det_tile.toml --only mutants`) draws its mutants from det_tile alone. The tile testbench is listed there as an extra bench, so it counts for the mutant and coverage checks but not at a release.
+Mutant 17 needs more than the outputs for its induction. Its extra ACS step after a reset edge shifts the survivor paths and loads the reliability stages on the mutated side only. The invariants in `top_17/invariants.sv` state that the paths may differ only while the next step to reach them is the first step of a window, which rewrites every path, and that a reliability stage may differ only while it holds that extra step, which carries neither an emit nor a first flag. The proof covers them together with the outputs. Mutant 21 needs no assumption, because its stale capture strobe reaches the a-priori store in the same cycle as the tile's own reset, which the store obeys first. Mutant 103 needs none either, because its blank flag passes the ACS stage while the valid flag is low, so no gated register takes it.
 
-| draw | system bench alone | with the tile testbench |
-|---|---|---|
-| all modules | 30 of 30 | 30 of 30 |
-| control logic | 18 of 20 | 19 of 20 |
+`make test-mutant-proofs` runs three mutations that the benches catch, one for each kind of harness: det_tile mutant 9 (cfg_write_q stuck at 1) on det_tile, det_tile mutant 8 (out_valid of det_acs inverted) in the harness of top_17, and the reset of tile 5 stuck low in the slice of top_21. Each must fail on a counterexample.
 
-The tile testbench alone catches 49 of the 50, all but mutant 103. Each of its two runs takes about 0.05 s.
+### Mutant 7 and the reorder unit bench
 
-Mutant 98 (det_tile_feed.v:39, feed_start inverted as the condition of `feed_start ? feed_window0 : window0_active`) is now caught. With the condition inverted, every step after the first takes its window kind from the feed_window0 pin, which the top's feeder holds steady through a window. The tile testbench drives that pin at random outside feed_start, so LLRs of steps 16 to 31 appear or vanish and the first window already fails.
+The mask change reorders write grants on the odd RAM when the round-robin pointer rests on an idle collector and the collector above it asks together with another one. A write still waits for at most one round, so no collector entry overflows and each window's words reach the RAM in order. The order of the grants still moves llr_valid in gapped traffic. In a simulation of det_top with 426-window sectors driven in bursts of 1 to 8 beats and 0 to 4 idle cycles, a few LLR beats left one cycle earlier or later than with the correct mask, while every LLR and the latency stayed within the rules. A gap in sample_valid may pause llr_valid later, so no run of the system bench can tell the two apart, and the mutant is not equivalent either.
 
-Mutant 103 (det_branch_metric.v:33, bit 0 of a constant inverted in the reset of out_blank) still survives. We found no input sequence at the tile pins that shows it:
+`tb/det_reorder_tb.sv` drives det_reorder at its pins with eight collectors, each with one entry per RAM, words every ten LLRs and the older entry asking first, as in Nemophila-DET Specification, section Collectors. It checks that every grant goes to the first asking tile after the one granted last on that RAM, that every request is granted within 9 cycles, and that the reader returns each slot's ten words in order with the data written. The bench builds and runs in about 12 s, and its five runs see a worst wait of 3 to 5 cycles. `make test-reorder-bench` builds det_reorder with mutant 7 and must see the bench fail on the grant order, which all five runs do.
 
-- out_blank and out_valid of the branch metric stage are reset in the same branch, and stage2_blank is reset too. The mutant therefore differs only in the cycles after a reset edge, where out_valid is low.
-- In those cycles the ACS clock gate stays closed, because its enable needs step_valid as well. The ACS copies the flag to its own out_blank for one cycle, again with out_valid low.
-- That flag reaches only the survivor memory, where it selects the blank shift for the next path value and the decision bits. The path registers and the first reliability stage are clocked through gates enabled by the ACS out_valid, so with scan_en at 0 no register past the two blank flags takes a different value.
+The sign-off check cannot count this bench, because an extra bench must drive the configuration's top, det_top, where the grant order is not visible. Mutant 7 therefore stays a survivor of the top's draw.
 
-So the mutant cannot change an output in functional mode, but the check's own proof does not settle it within its time, and it stays listed as a survivor.
+With the correct mask too, a sector that starts without gaps and then gets sparse gaps can pause llr_valid before beat 15 of a window whose input had none, which the pace rule of the system bench rejects. A 60-window sector with its first 300 beats gapless and the rest in gap mode 1 with seed 3 fails with "gap in llr_valid before beat 287 of pass 0", and gapless prefixes of 411, 684, 700 and 777 beats fail the same way, always on the last beat of a window. Mutant 7 fails these inputs in the same cycle as the design. No run has such input yet, because the unmutated design fails it.
