@@ -121,8 +121,10 @@ bad-input tests of the flat timing and target scripts.
 `make signoff` rebuilds both levels from a clean checkout to GDS and runs
 `signoff` on each (`make tile-signoff`, `make top-signoff`, both with
 `--record`) and the project's own scripts (`make scan-shift-tile
-scan-shift-top four-state flat-timing targets-tile targets-top`). It takes
-about four hours on 15 cores. Stages are redone when the content of their
+scan-shift-top four-state flat-timing targets-tile targets-top`). It took
+about four hours on 15 cores before the post-route repair stage, whose
+rounds took up to an hour each at the top on a shared machine
+(det_top_route_5). Stages are redone when the content of their
 inputs changes, not their dates. After detailed routing, each level passes
 a repair stage (`make tile-route-eco`, `make top-eco`) that extracts the
 routed database, repairs at SS and FF and routes its changes, round by
