@@ -211,3 +211,4 @@ signoff:
 	$(MAKE) tile-views
 	$(MAKE) top-final
 	$(MAKE) -k tile-signoff top-signoff scan-shift-tile scan-shift-top four-state flat-timing targets-tile targets-top
+include flow/eco.mk

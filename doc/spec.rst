@@ -1016,6 +1016,42 @@ straps add well under 1 mV. This is a hand estimate, not an analysis. The IR
 run on the bump plan has not been made, and check_power_grid has only shown
 both nets connected.
 
+Leakage recovery
+----------------
+
+Both levels are closed with cells of all three flavours. Once a level is
+closed, an ECO moves its cells to a higher Vt in place, SLVT to LVT to RVT,
+the leakiest first. The flavours share footprint and pins, so the routing
+stays and only the GDS is written again. A cell moves wherever setup at SS
+and hold at FF, with the constraints' derates and uncertainty and the
+extracted parasitics, stay at or above the closed level's worst slack, or
+at zero where that is negative, and no failing path gets worse. Clock tree
+cells keep their flavour. In the tile, so do the port registers and the
+cells between them and the pins, so that the tile's timing views keep the
+arcs that the top was closed against.
+
+The plan after recovery is:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Level
+     - Standard cells by count
+     - Leakage at TT on the workload
+   * - det_tile
+     - at most 25% SLVT and at least 30% RVT
+     - at most 0.015 mW, against 0.109 mW in run det_tile_signoff_4
+   * - det_top
+     - at most 25% SLVT and at least 30% RVT
+     - at most 0.80 mW, against 0.852 mW in run det_top_signoff_3
+
+Fill, taps and ties are left out of the counts. The leakage figures follow
+from the TT Liberty leakage of the cells that the closed layouts' slack lets
+move. The top's figure holds its own cells and the SRAMs, whose views are
+typical only, so that their 0.773 mW is an estimate and does not change.
+The tiles' leakage counts at the tile level.
+
 
 Tile port budgets
 =================

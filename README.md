@@ -126,7 +126,7 @@ about four hours on 15 cores before the post-route repair stage, whose
 rounds took up to an hour each at the top on a shared machine
 (det_top_route_5). Stages are redone when the content of their
 inputs changes, not their dates. After detailed routing, each level passes
-a repair stage (`make tile-route-eco`, `make top-eco`) that extracts the
+a repair stage (`make tile-route-eco`, `make top-route-eco`) that extracts the
 routed database, repairs at SS and FF and routes its changes, round by
 round until nothing fails. `make top-unit-sizes` counts the top's cells by
 unit. Detailed routing runs at 12 threads
