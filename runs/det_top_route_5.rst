@@ -67,6 +67,15 @@ hour here.
 Hold at FF is +2.2 ps here, against -13.8 ps on det_top_route_4, and the
 slew misses fell from 133 to 59 pins with the shorter scan hops.
 
+The stage was also tried at 4 threads on a copy of det_top_route_4's routed
+top. One round took it from -11.9 ps setup, -13.8 ps hold and 133 slew pins
+to -0.5 ps, +0.9 ps and 37 slew pins with 0 markers, in 106 minutes, where
+repair had expected +23.6 and +10.0 ps. In the second round repair_design
+found 26 slew misses and changed nothing, because it sizes from placement
+estimates and does not see the long routed wires behind them. The stage
+therefore does not yet mend slew on routed wires, and buffering or
+upsizing the drivers of those nets is still to be added.
+
 Not done
 --------
 

@@ -208,7 +208,8 @@ proc repair_routed {prefix args} {
         set figures [eco_figures $keys(-setup_corner) $keys(-hold_corner)]
         eco_record $channel $round $figures $added $resized $markers [expr {[clock seconds] - $start}]
         # Repair aims at the margins, but a round ends the loop once nothing
-        # fails, because each round reroutes the whole block
+        # fails, because the router makes full passes over the block however
+        # few cells change
         set clean [expr {[dict get $figures setup] >= 0 && [dict get $figures hold] >= 0
             && [dict get $figures slew] == 0 && [dict get $figures cap] == 0}]
         if {$clean || $round == $keys(-rounds)} break
