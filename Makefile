@@ -207,8 +207,15 @@ include scripts/checks.mk
 top-signoff: $(TOP)/6_final.odb
 	$(SIGNOFF) run signoff/det_top.toml -j $(SIGNOFF_CORES) --record --out build/signoff/det_top
 
+# Then the leakage recovery of each level, the recovered levels' sign-off and
+# own checks, and the hand-off views
 signoff:
 	$(MAKE) tile-views
 	$(MAKE) top-final
 	$(MAKE) -k tile-signoff top-signoff scan-shift-tile scan-shift-top four-state flat-timing targets-tile targets-top
+	$(MAKE) tile-eco-views
+	$(MAKE) top-eco
+	$(MAKE) -k tile-eco-signoff top-eco-signoff scan-shift-tile-eco scan-shift-top-eco flat-timing-eco \
+		targets-tile-eco targets-top-eco views
 include flow/eco.mk
+include flow/views.mk

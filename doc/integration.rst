@@ -10,82 +10,30 @@ formats, the ring protocol and the registers are given in the Nemophila-DET
 Interface note.
 
 
-South edge
-==========
-
-The pins follow the order of the equalizer and the decoder. The equalizer's
-sample bus is at the west end, and the decoder's prior and LLR buses follow
-toward the east. Each bus has lane 0 first, and its valid pin, and for the
-LLR bus the sector end pin, sits just west of its data. A flow script places
-the pins in this order, and the hand-off LEF gives their coordinates.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 10 40 20 30
-
-   * - Order
-     - Pins, west to east
-     - Count
-     - Lane
-   * - 1
-     - sample_valid
-     - 1
-     -
-   * - 2
-     - sample_data[0] to sample_data[41]
-     - 42
-     - lanes 0 to 5, 7 bits each
-   * - 3
-     - prior_valid
-     - 1
-     -
-   * - 4
-     - prior_data[0] to prior_data[29]
-     - 30
-     - lanes 0 to 5, 5 bits each
-   * - 5
-     - llr_valid, llr_sector_end
-     - 2
-     -
-   * - 6
-     - llr_data[0] to llr_data[35]
-     - 36
-     - lanes 0 to 5, 6 bits each
-
-The south edge carries 112 signal pins on M5, spread over the full width of
-the macro. Each pin is one M5 wire (24 nm) wide and sits on an M5 track, so
-the macro must be placed with its origin on a multiple of 0.048 um in x.
-
-
-West edge
+Pin order
 =========
 
-.. list-table::
-   :header-rows: 1
-   :widths: 10 60 30
+The south edge follows the order of the equalizer and the decoder. The
+equalizer's sample bus is at the west end, and the decoder's prior and LLR
+buses follow toward the east. Each bus has lane 0 first, and its valid pin,
+and for the LLR bus the sector end pin, sits just west of its data. Lane i
+of the sample, prior and LLR buses is bits [7i+6:7i], [5i+4:5i] and
+[6i+5:6i]. The west edge carries the clocks and resets nearest the south
+strip, where the clock entry and the reset synchronizers sit, then the
+register ring and scan, from the south end of the edge to the top of the
+lower tile row.
 
-   * - Order
-     - Pins, south to north
-     - Count
-   * - 1
-     - det_clk, det_rst_n
-     - 2
-   * - 2
-     - ring_clk, ring_rst_n
-     - 2
-   * - 3
-     - ring_in_valid, ring_in_data[7:0]
-     - 9
-   * - 4
-     - ring_out_valid, ring_out_data[7:0]
-     - 9
-   * - 5
-     - scan_en, scan_in[16:0], scan_out[16:0]
-     - 35
+The floorplan stage (flow/det_top/floorplan.tcl) places the pins from the
+groups in flow/det_top/setup.tcl. The tables below are generated from the
+placed floorplan by scripts/pin_table.tcl (make pin-table), one row a run of
+pins at an even pitch; coordinates are pin centres from the macro's origin.
+The hand-off LEF gives every pin's shape.
 
-The west edge pins are on M6, spread from the south end of the edge to the
-top of the lower tile row. The clock and reset pins are nearest the south
-strip, where the clock entry and the reset synchronizers sit.
+.. include:: generated/det_top_pins.rst
+
+South pins are one M5 wire (24 nm) wide on M5 tracks, so the macro must be
+placed with its origin on a multiple of 0.048 um in x. West pins are on M6
+tracks, 32 nm wide.
 
 
 Clocks and resets
@@ -211,7 +159,56 @@ det_tile_signoff_3), well inside its 0.6% share, and draws a tenth of the
 Hand-off views
 ==============
 
-These views are written from the final routed database of det_top.
+``make views`` writes both levels' views from their databases after leakage
+recovery, into build/views/det_tile and build/views/det_top, with a list of
+their SHA-256 sums (build/views/MANIFEST.sha256). ``make signoff`` ends with
+it. None of the views is kept in the repository.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 43 43
+
+   * - View
+     - det_tile
+     - det_top
+   * - GDS
+     - the recovered tile's layout
+     - the recovered top's layout, with the recovered tile's GDS merged and
+       the SRAMs as the kit's fakeram abstracts
+   * - LEF
+     - abstract with the whole outline obstructed on the routing layers and a
+       hole at each signal pin in its layer and the layers next to it
+       (flow/det_tile/views.tcl)
+     - the same kind of abstract, written by flow/common/handoff.tcl
+   * - Liberty
+     - SS, TT and FF, each from a session of its own on the extracted
+       tile; each check is timed again over a table of det_clk slew and data
+       slew with the tile's derates, and clock to output is indexed by
+       det_clk slew (flow/det_tile/views.tcl)
+     - SS, TT and FF, each from a session of its own on the extracted top
+       with the recovered tile's views, by write_timing_model, whose checks
+       are single numbers from an ideal clock edge without derates
+   * - netlist
+     - Verilog of det_tile with scan stitched
+     - Verilog of det_top; the tile's netlist goes with it
+   * - SPEF
+     - one extraction; the RC rules serve every corner
+     - the same, for the top's own wiring
+   * - SDC
+     - func and shift, each read on the recovered tile and written out
+       resolved, so that it needs none of the project's helpers
+     - func and shift, made the same way
+
+The timing models leave out the driving cells, the output loads, the port
+delays and the scan_en case analysis of the constraints, so that the SoC's
+own constraints apply and both modes' arcs are present. The written SDC
+gives times in ps, the unit of the kit's Liberty, and refers each port delay
+to the clock pin of the register that the budgets count from
+(``-reference_pin``), as the project's constraints do.
+
+
+SRAM macros
+===========
 
 The SRAMs lie turned a quarter, with their pins toward the logic band. The
 fakeram views end their M4 supply rails 24 nm from the pins, which leaves a
@@ -221,25 +218,6 @@ pin (0.1 um left the via's M4 landing 51 nm from the
 obstruction on almost every pin). An SRAM that replaces a fakeram must keep
 its M4 supply shapes and its own M3 to M5 metal that far from its pins, or
 be placed unturned in a floorplan of its own.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 20 80
-
-   * - View
-     - Content
-   * - GDS
-     - layout of det_top with the tiles and the SRAM macros
-   * - LEF
-     - abstract with pin shapes, obstructions and power pins
-   * - Liberty
-     - timing model of det_top at the SS, TT and FF corners
-   * - netlist
-     - Verilog netlist of det_top and det_tile with scan stitched
-   * - SPEF
-     - extracted parasitics of det_top
-   * - SDC
-     - constraints of the func and shift modes
 
 The SRAM figures rest on the kit's abstract fakeram models, so timing and
 power that include the macros are estimates.

@@ -97,3 +97,21 @@ top-eco-signoff: $(TOP_ECO)/6_final.odb
 
 top-eco-bumps: $(TOP_ECO)/6_final.odb
 	python3 scripts/bump_sources.py --odb $< --config signoff/det_top-eco.toml
+
+# OWN CHECKS ON THE RECOVERED DATABASES
+# Flat timing reads what the recovered levels' sign-off runs leave, as it does
+# for the closed ones; scan shift simulates the recovered netlists.
+.PHONY: flat-timing-eco scan-shift-tile-eco scan-shift-top-eco
+
+flat-timing-eco:
+	$(MAKE) flat-timing FLAT=build/flat_eco FLAT_TILE=build/signoff/det_tile-eco FLAT_TOP=build/signoff/det_top-eco
+
+scan-shift-tile-eco: $(TILE_ECO)/6_final.odb
+	mkdir -p $(DFT)
+	python3 scripts/scan_shift.py det_tile --netlist $(TILE_ECO)/6_final.v --work $(DFT)/scan_det_tile_eco 2>&1 \
+		| tee $(DFT)/scan_shift_tile_eco.log
+
+scan-shift-top-eco: $(TOP_ECO)/6_final.odb
+	mkdir -p $(DFT)
+	python3 scripts/scan_shift.py det_top --netlist $(TOP_ECO)/6_final.v --tile-netlist $(TILE_ECO)/6_final.v \
+		--work $(DFT)/scan_det_top_eco 2>&1 | tee $(DFT)/scan_shift_top_eco.log

@@ -289,3 +289,26 @@ test-mutant-proofs:
 	$(call MUTANT_PROOF_CASE,bad_acs_valid)
 	$(call MUTANT_PROOF_CASE,bad_top_reset)
 	@echo "mutant proofs failed on every bad input"
+
+# PIN TABLES
+# The south and west pin order of det_top, from the placed floorplan, for the
+# integration notes. The table is generated and committed with its generator.
+.PHONY: pin-table test-pin-table
+
+PIN_TABLE := doc/generated/det_top_pins.rst
+PIN_TABLE_ODB ?= $(TOP)/2_floorplan.odb
+PIN_CASES := build/topcheck/pin_table
+
+pin-table:
+	mkdir -p $(dir $(PIN_TABLE))
+	ODB=$(PIN_TABLE_ODB) TABLE=$(PIN_TABLE) $(OPENROAD) -threads 1 scripts/pin_table.tcl
+
+# A pin moved into the die must stop the generator, and leave no table
+test-pin-table:
+	rm -rf $(PIN_CASES)
+	mkdir -p $(PIN_CASES)
+	ODB=$(PIN_TABLE_ODB) OUT=$(PIN_CASES)/off_edge.odb $(OPENROAD) -threads 1 tests/cases/pin_table/off_edge.tcl > /dev/null
+	! ODB=$(PIN_CASES)/off_edge.odb TABLE=$(PIN_CASES)/off_edge.rst $(OPENROAD) -threads 1 scripts/pin_table.tcl \
+		> $(PIN_CASES)/off_edge.log 2>&1
+	grep -qF "pin sample_valid at (200.000, 100.000) is on neither the south nor the west edge" $(PIN_CASES)/off_edge.log
+	@echo "pin table generator failed on the bad input"

@@ -133,13 +133,126 @@ proc eco_mend_hold {hold_corner setup_margin hold_margin buffer} {
                 lappend kept $name
                 continue
             }
-            insert_buffer -load_pins $name -buffer_cell $buffer -buffer_name eco_hold -net_name eco_hold
+            # insert_buffer numbers cells and nets from one counter, so they
+            # need prefixes of their own: a net named like a cell makes the
+            # parasitics reader take the net's nodes for the cell's pins
+            insert_buffer -load_pins $name -buffer_cell $buffer -buffer_name eco_hold -net_name eco_hold_net
             incr mended
         }
         if {!$mended} break
         incr inserted $mended
     }
     return $inserted
+}
+
+# SLEW
+# repair_design works from placement estimates in the rounds below, and a
+# routed wire can be longer than its estimate: on det_top_route_5 each pin
+# over the limit sat behind an INVx1, BUFx2 or BUFx3 on 80 to 160 um of
+# routed wire. Slew is therefore read here with the extracted parasitics.
+# A buffer or inverter that drives such a net is swapped for the smallest one
+# of its kind and threshold with at least twice its drive times the overshoot,
+# and timed again on the same wire; any other driver, or one already at the
+# largest size, gets a buffer beside it for the whole net.
+
+# Pins over the slew limit, from report_check_types. Any line that is not
+# the report's title, header, rule or a violation stops the stage.
+proc eco_slew_violators {file} {
+    report_check_types -max_slew -violators -digits 1 > $file
+    set pins {}
+    set channel [open $file]
+    while {[gets $channel line] >= 0} {
+        if {[regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+-[0-9.]+ \(VIOLATED\)$} [string trim $line] -> pin limit slew]} {
+            lappend pins $pin [expr {$slew / $limit}]
+        } elseif {[string trim $line] ni {"" "max slew"} && ![regexp {^-+$} [string trim $line]]
+                  && ![regexp {^Pin\s+Limit\s+Slew\s+Slack$} [string trim $line]]} {
+            close $channel
+            error "unparsed line in $file: $line"
+        }
+    }
+    close $channel
+    return $pins
+}
+
+# The driving pin of a net: a cell's output, a tile's output or a port
+proc eco_net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            lassign [$iterm getAvgXY] found x y
+            return [list [$iterm getInst] $x $y]
+        }
+    }
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "INPUT"} {
+            lassign [$bterm getFirstPinLocation] found x y
+            return [list NULL $x $y]
+        }
+    }
+    error "net [$net getName] has no driver"
+}
+
+# The smallest buffer or inverter of the same kind and threshold with at
+# least the given drive, or "" if there is none
+proc eco_stronger_cell {master drive} {
+    if {![regexp {^(INV|BUF)x([0-9]+)f?_(ASAP7_75t_[A-Z]+)$} $master -> kind size flavour]} {
+        return ""
+    }
+    set best ""
+    set best_size 0
+    foreach cell [get_lib_cells */${kind}x*_$flavour] {
+        set name [get_name $cell]
+        if {![regexp "^${kind}x(\[0-9\]+)f?_$flavour\$" $name -> candidate]} continue
+        if {$candidate < $drive || $candidate <= $size} continue
+        if {$best eq "" || $candidate < $best_size} {
+            set best $name
+            set best_size $candidate
+        }
+    }
+    return $best
+}
+
+proc eco_mend_slew {prefix round buffer} {
+    set block [ord::get_db_block]
+    set swapped 0
+    set buffered 0
+    set beside {}
+    foreach pass {1 2 3} {
+        # One change a net in a pass, at the net's first pin in the report,
+        # which is its worst; the pass after times the change
+        set nets {}
+        set changed 0
+        foreach {pin ratio} [eco_slew_violators ${prefix}_slew_${round}_$pass.rpt] {
+            set net [sta::sta_to_db_net [get_net -of_objects [get_pins $pin]]]
+            if {[$net getName] in $nets} continue
+            lappend nets [$net getName]
+            lassign [eco_net_driver $net] inst x y
+            # A driver with a buffer beside it waits for the next round's
+            # extraction, since the buffer's nets have no wires yet
+            set key [expr {$inst eq "NULL" ? "port:[$net getName]" : [$inst getName]}]
+            if {$key in $beside} continue
+            set master [expr {$inst eq "NULL" ? "" : [[$inst getMaster] getName]}]
+            set size 0
+            regexp {^(?:INV|BUF)x([0-9]+)f?_} $master -> size
+            set stronger [eco_stronger_cell $master [expr {int(ceil(2.0 * $size * $ratio))}]]
+            if {$stronger ne ""} {
+                puts [format "slew %.0f%% of the limit at %s: %s %s -> %s" [expr {100 * $ratio}] $pin \
+                    [$inst getName] $master $stronger]
+                $inst swapMaster [[ord::get_db] findMaster $stronger]
+                incr swapped
+            } else {
+                puts [format "slew %.0f%% of the limit at %s: %s beside the driver of %s" [expr {100 * $ratio}] \
+                    $pin $buffer [$net getName]]
+                insert_buffer -net [get_nets [$net getName]] -buffer_cell $buffer \
+                    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+                    -buffer_name eco_slew -net_name eco_slew_net
+                lappend beside $key
+                incr buffered
+            }
+            incr changed
+        }
+        if {!$changed} break
+    }
+    return [list $swapped $buffered]
 }
 
 # ROUTING
@@ -186,9 +299,10 @@ proc eco_record {channel round figures added resized markers seconds} {
 # and measures again, until the figures are clean or the rounds run out.
 proc repair_routed {prefix args} {
     sta::parse_key_args "repair_routed" args \
-        keys {-corners -setup_corner -hold_corner -setup_margin -hold_margin -rounds -hold_buffer -route_options} flags {}
+        keys {-corners -setup_corner -hold_corner -setup_margin -hold_margin -rounds -hold_buffer -slew_buffer
+            -route_options} flags {}
     sta::check_argc_eq0 "repair_routed" $args
-    foreach key {-corners -setup_corner -hold_corner -setup_margin -hold_margin -rounds -hold_buffer} {
+    foreach key {-corners -setup_corner -hold_corner -setup_margin -hold_margin -rounds -hold_buffer -slew_buffer} {
         if {![info exists keys($key)]} {
             error "repair_routed needs $key"
         }
@@ -220,6 +334,9 @@ proc repair_routed {prefix args} {
         remove_fillers
         set cells [eco_cells]
         set connections [eco_connections]
+        lassign [eco_mend_slew $prefix $round $keys(-slew_buffer)] swapped buffered
+        puts $channel "round $round slew drivers_swapped $swapped buffers_beside $buffered"
+        flush $channel
         global_route -start_incremental
 
         # On a routed block the resizer takes its trees from the global routes,

@@ -27,12 +27,16 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use_cells
 
 # REPAIR
-# The hold cell is the smallest buffer outside dont_use, in the slowest flavour
+# The hold cell is the smallest buffer outside dont_use, in the slowest
+# flavour. The slew buffer, set beside a driver that cannot be swapped for a
+# stronger one, drives the 80 to 160 um wires that miss the slew limit.
 set eco_rounds 3
 set setup_margin_ps 5
 set hold_buffer BUFx2_ASAP7_75t_R
+set slew_buffer BUFx4f_ASAP7_75t_R
 repair_routed $build_dir/5_2_eco -corners $clock_corners -setup_corner SS -hold_corner FF \
-    -setup_margin $setup_margin_ps -hold_margin $hold_margin_ps -rounds $eco_rounds -hold_buffer $hold_buffer
+    -setup_margin $setup_margin_ps -hold_margin $hold_margin_ps -rounds $eco_rounds -hold_buffer $hold_buffer \
+    -slew_buffer $slew_buffer
 check_legal
 global_connect
 check_supplies

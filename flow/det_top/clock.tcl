@@ -73,7 +73,9 @@ proc add_clock_buffer {name master x y input_net} {
     $inst setLocation {*}[snap_location $x $y]
     $inst setPlacementStatus PLACED
     [$inst findITerm A] connect $input_net
-    set output [odb::dbNet_create $block $name]
+    # The net takes a name of its own: a net named like a cell makes the
+    # parasitics reader take the net's nodes for the cell's pins
+    set output [odb::dbNet_create $block ${name}_net]
     $output setSigType CLOCK
     [$inst findITerm Y] connect $output
     return $output
@@ -149,7 +151,7 @@ proc add_delay {iterm count name} {
     for {set index 0} {$index < $count} {incr index} {
         insert_buffer -buffer_cell $::clock_delay_buffer -load_pins $pin \
             -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-            -buffer_name ${name}_$index -net_name ${name}_$index
+            -buffer_name ${name}_$index -net_name ${name}_${index}_net
     }
 }
 

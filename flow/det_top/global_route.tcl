@@ -30,11 +30,18 @@ global_route -congestion_iterations 100 -congestion_report_file $build_dir/5_1_g
 
 # REPAIR
 # The hold buffers and their legalization reroute some nets the long way, so
-# the top is repaired a second time on the new routes
+# the top is repaired a second time on the new routes.
+# Detailed routing costs what global route does not see: on det_top_route_4
+# setup fell from +2.8 ps here to -11.9 ps extracted, and on det_top_route_5
+# 59 pins came out over the slew limit, the worst 42% over, each a weak
+# driver (INVx1, BUFx2) on 80 to 160 um of wire. Repair here keeps margins
+# against both.
+set grt_setup_margin_ps 15
+set grt_slew_margin_pct 20
 foreach round {1 2} {
     estimate_parasitics -global_routing
-    repair_design
-    repair_timing -setup -hold -hold_margin $hold_margin_ps
+    repair_design -slew_margin $grt_slew_margin_pct
+    repair_timing -setup -hold -setup_margin $grt_setup_margin_ps -hold_margin $hold_margin_ps
     global_route -start_incremental
     detailed_placement
     check_legal
