@@ -191,10 +191,15 @@ proc eco_net_driver {net} {
     error "net [$net getName] has no driver"
 }
 
-# The smallest buffer or inverter of the same kind and threshold with at
-# least the given drive, or "" if there is none
-proc eco_stronger_cell {master drive} {
-    if {![regexp {^(INV|BUF)x([0-9]+)f?_(ASAP7_75t_[A-Z]+)$} $master -> kind size flavour]} {
+# The smallest cell of the same kind and threshold with at least the given
+# drive and more than the cell's own, or "" if there is none. The kit's cells
+# of one kind differ only in their drive, the integer after the x; cells with
+# a fractional drive are dont_use and are never chosen.
+proc eco_stronger_cell {master drive {kinds {INV BUF}}} {
+    if {![regexp {^([A-Z0-9]+?)x([0-9]+)f?_(ASAP7_75t_[A-Z]+)$} $master -> kind size flavour]} {
+        return ""
+    }
+    if {$kinds ne "all" && $kind ni $kinds} {
         return ""
     }
     set best ""
@@ -209,6 +214,12 @@ proc eco_stronger_cell {master drive} {
         }
     }
     return $best
+}
+
+proc eco_drive {master} {
+    set size 0
+    regexp {^[A-Z0-9]+?x([0-9]+)f?_} $master -> size
+    return $size
 }
 
 proc eco_mend_slew {prefix round buffer} {
@@ -231,8 +242,7 @@ proc eco_mend_slew {prefix round buffer} {
             set key [expr {$inst eq "NULL" ? "port:[$net getName]" : [$inst getName]}]
             if {$key in $beside} continue
             set master [expr {$inst eq "NULL" ? "" : [[$inst getMaster] getName]}]
-            set size 0
-            regexp {^(?:INV|BUF)x([0-9]+)f?_} $master -> size
+            set size [eco_drive $master]
             set stronger [eco_stronger_cell $master [expr {int(ceil(2.0 * $size * $ratio))}]]
             if {$stronger ne ""} {
                 puts [format "slew %.0f%% of the limit at %s: %s %s -> %s" [expr {100 * $ratio}] $pin \
@@ -253,6 +263,77 @@ proc eco_mend_slew {prefix round buffer} {
         if {!$changed} break
     }
     return [list $swapped $buffered]
+}
+
+# SETUP
+# repair_timing in the rounds below sees placement estimates too, which on
+# det_top_route_6 read the feeder paths across the band some 70 ps kinder than
+# the extraction: their slow stages are BUFx3 cells on 40 to 50 fF of routed
+# wire. So setup is first mended on the extracted parasitics. For each
+# endpoint under the margin, the combinational cells of its worst path are
+# swapped one at a time for a stronger twin of the same kind and threshold
+# (twice the drive where there is one), and a swap stays only if the endpoint
+# gains at least 1 ps and the worst slack of the corner does not fall. A swap
+# keeps the cell's place and nets, so the extracted wires stay valid for the
+# next try.
+proc eco_path_cells {end} {
+    set cells {}
+    foreach pin [[$end path] pins] {
+        set iterm [sta::sta_to_db_pin $pin]
+        if {$iterm eq "NULL" || ![$iterm isOutputSignal]} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} continue
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master isSequential]} continue
+        lappend cells [$inst getName]
+    }
+    return $cells
+}
+
+proc eco_mend_setup {setup_corner setup_margin} {
+    set block [ord::get_db_block]
+    set scene [sta::find_scene $setup_corner]
+    set swapped 0
+    foreach pass {1 2 3} {
+        # Path ends go stale once a cell changes, so every path's cells are
+        # read first
+        set work {}
+        foreach end [find_timing_paths -path_delay max -scenes $setup_corner -slack_max $setup_margin \
+            -group_path_count 200 -endpoint_path_count 1] {
+            lappend work [get_full_name [$end pin]] [eco_path_cells $end]
+        }
+        set kept 0
+        foreach {name cells} $work {
+            set pin [get_pins $name]
+            set slack [get_property $pin slack_max]
+            foreach cell $cells {
+                if {$slack >= $setup_margin} break
+                set inst [$block findInst $cell]
+                set master [[$inst getMaster] getName]
+                set size [eco_drive $master]
+                set stronger [eco_stronger_cell $master [expr {2 * $size}] all]
+                if {$stronger eq ""} {
+                    set stronger [eco_stronger_cell $master [expr {$size + 1}] all]
+                }
+                if {$stronger eq ""} continue
+                set worst [sta::time_sta_ui [sta::worst_slack_scene $scene max]]
+                $inst swapMaster [[ord::get_db] findMaster $stronger]
+                set now [get_property $pin slack_max]
+                set worst_now [sta::time_sta_ui [sta::worst_slack_scene $scene max]]
+                if {$now >= $slack + 1.0 && $worst_now >= $worst - 0.05} {
+                    puts [format "setup %.1f -> %.1f ps at %s: %s %s -> %s" $slack $now $name $cell $master $stronger]
+                    set slack $now
+                    incr kept
+                } else {
+                    $inst swapMaster [[ord::get_db] findMaster $master]
+                }
+            }
+        }
+        incr swapped $kept
+        if {!$kept} break
+    }
+    return $swapped
 }
 
 # ROUTING
@@ -336,6 +417,9 @@ proc repair_routed {prefix args} {
         set connections [eco_connections]
         lassign [eco_mend_slew $prefix $round $keys(-slew_buffer)] swapped buffered
         puts $channel "round $round slew drivers_swapped $swapped buffers_beside $buffered"
+        set upsized [eco_mend_setup $keys(-setup_corner) $setup_margin]
+        puts $channel [format "round %d setup cells_swapped %d setup_ps %.1f on the extracted wires" $round $upsized \
+            [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $keys(-setup_corner)] max]]]
         flush $channel
         global_route -start_incremental
 
