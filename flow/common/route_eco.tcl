@@ -418,8 +418,14 @@ proc repair_routed {prefix args} {
         lassign [eco_mend_slew $prefix $round $keys(-slew_buffer)] swapped buffered
         puts $channel "round $round slew drivers_swapped $swapped buffers_beside $buffered"
         set upsized [eco_mend_setup $keys(-setup_corner) $setup_margin]
-        puts $channel [format "round %d setup cells_swapped %d setup_ps %.1f on the extracted wires" $round $upsized \
-            [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $keys(-setup_corner)] max]]]
+        # Hold is mended on the extracted wires too, with delay cells in front
+        # of the short endpoints; the new cells' own wires are not extracted
+        # yet and count as none, which understates the delay they add
+        set delayed [eco_mend_hold $keys(-hold_corner) $setup_margin $hold_margin $keys(-hold_buffer)]
+        puts $channel [format "round %d extracted wires: setup cells_swapped %d hold delay_cells %d setup_ps %.1f hold_ps %.1f" \
+            $round $upsized $delayed \
+            [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $keys(-setup_corner)] max]] \
+            [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $keys(-hold_corner)] min]]]
         flush $channel
         global_route -start_incremental
 
