@@ -381,7 +381,7 @@ proc eco_record {channel round figures added resized markers seconds} {
 proc repair_routed {prefix args} {
     sta::parse_key_args "repair_routed" args \
         keys {-corners -setup_corner -hold_corner -setup_margin -hold_margin -rounds -hold_buffer -slew_buffer
-            -route_options} flags {}
+            -route_options} flags {-hold_on_extracted}
     sta::check_argc_eq0 "repair_routed" $args
     foreach key {-corners -setup_corner -hold_corner -setup_margin -hold_margin -rounds -hold_buffer -slew_buffer} {
         if {![info exists keys($key)]} {
@@ -418,10 +418,15 @@ proc repair_routed {prefix args} {
         lassign [eco_mend_slew $prefix $round $keys(-slew_buffer)] swapped buffered
         puts $channel "round $round slew drivers_swapped $swapped buffers_beside $buffered"
         set upsized [eco_mend_setup $keys(-setup_corner) $setup_margin]
-        # Hold is mended on the extracted wires too, with delay cells in front
-        # of the short endpoints; the new cells' own wires are not extracted
-        # yet and count as none, which understates the delay they add
-        set delayed [eco_mend_hold $keys(-hold_corner) $setup_margin $hold_margin $keys(-hold_buffer)]
+        # At the top hold is mended on the extracted wires too, because the
+        # placement estimates move its long clock tree's skew: delay cells go
+        # in front of the short endpoints, and their own wires, not extracted
+        # yet, count as none, which understates the delay they add. The tile
+        # does not take this step; its one round meets hold at sign-off.
+        set delayed 0
+        if {[info exists flags(-hold_on_extracted)]} {
+            set delayed [eco_mend_hold $keys(-hold_corner) $setup_margin $hold_margin $keys(-hold_buffer)]
+        }
         puts $channel [format "round %d extracted wires: setup cells_swapped %d hold delay_cells %d setup_ps %.1f hold_ps %.1f" \
             $round $upsized $delayed \
             [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $keys(-setup_corner)] max]] \

@@ -28,7 +28,7 @@ set hold_buffer BUFx2_ASAP7_75t_R
 set slew_buffer BUFx4f_ASAP7_75t_R
 repair_routed $build_dir/5_2_eco -corners $clock_corners -setup_corner SS -hold_corner FF \
     -setup_margin $setup_margin_ps -hold_margin $hold_margin_ps -rounds $eco_rounds -hold_buffer $hold_buffer \
-    -slew_buffer $slew_buffer
+    -slew_buffer $slew_buffer -hold_on_extracted
 check_legal
 global_connect
 check_supplies
