@@ -225,3 +225,11 @@ are ideal, so hold figures there are only a sanity check.
      - 0
      - 0 router markers
      - 6,572.9 cells in 105,293.0
+   * - `det_tile_eco_1 <det_tile_eco_1.rst>`_
+     - leakage recovery of det_tile_signoff_5's tile, full sign-off of det_tile-eco (SIGNOFF PASS)
+     - +91.4
+     - 0
+     - +11.9
+     - 0
+     - 0
+     - 4,201.6 in 7,163.2

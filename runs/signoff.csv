@@ -15,6 +15,22 @@ det_tile,setup_slack_ns,0.091432
 det_tile,synth_cells,30445
 det_tile,timed_endpoints,13972
 det_tile,wire_length_um,136779
+det_tile-eco,bench_latency_cycles,143
+det_tile-eco,bench_llr_per_kcycle,6000
+det_tile-eco,bench_traffic_end_ns,57134
+det_tile-eco,bench_traffic_start_ns,54274
+det_tile-eco,cell_area_um2,4201.59
+det_tile-eco,core_area_um2,7163.18
+det_tile-eco,die_area_um2,7540.51
+det_tile-eco,excepted_endpoints,0
+det_tile-eco,exceptions,2
+det_tile-eco,hold_slack_ns,0.011933
+det_tile-eco,period_ns,1.176
+det_tile-eco,power_mw,2.89702
+det_tile-eco,setup_slack_ns,0.091433
+det_tile-eco,synth_cells,30445
+det_tile-eco,timed_endpoints,13972
+det_tile-eco,wire_length_um,136779
 det_top,bench_latency_cycles,143
 det_top,bench_llr_per_kcycle,6000
 det_top,bench_traffic_end_ns,57134
