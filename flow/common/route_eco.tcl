@@ -150,10 +150,12 @@ proc eco_mend_hold {hold_corner setup_margin hold_margin buffer} {
 # routed wire can be longer than its estimate: on det_top_route_5 each pin
 # over the limit sat behind an INVx1, BUFx2 or BUFx3 on 80 to 160 um of
 # routed wire. Slew is therefore read here with the extracted parasitics.
-# A buffer or inverter that drives such a net is swapped for the smallest one
-# of its kind and threshold with at least twice its drive times the overshoot,
-# and timed again on the same wire; any other driver, or one already at the
-# largest size, gets a buffer beside it for the whole net.
+# A buffer or inverter under eight times the unit drive that drives such a
+# net is swapped for the smallest one of its kind and threshold with at least
+# twice its drive times the overshoot, and timed again on the same wire; any
+# other net gets a repeater for all its loads, on its routed wire where the
+# wire splits best (on det_top_route_6 a net that climbs a column channel
+# kept 103% of the limit behind a BUFx24 beside its driver).
 
 # Pins over the slew limit, from report_check_types. Any line that is not
 # the report's title, header, rule or a violation stops the stage.
@@ -222,6 +224,102 @@ proc eco_drive {master} {
     return $size
 }
 
+# Points every micron along a net's routed wire, in dbu
+proc eco_route_points {net} {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        return {}
+    }
+    set step [ord::microns_to_dbu 1.0]
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    set points {}
+    set last {}
+    while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+        if {$op in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT]} {
+            set last {}
+        } elseif {$op in [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT]} {
+            set point [lrange [$decoder getPoint] 0 1]
+            if {[llength $last]} {
+                lassign $last x0 y0
+                lassign $point x1 y1
+                set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+                for {set walked 0} {$walked < $length} {incr walked $step} {
+                    set fraction [expr {double($walked) / $length}]
+                    lappend points [list [expr {round($x0 + $fraction * ($x1 - $x0))}] \
+                        [expr {round($y0 + $fraction * ($y1 - $y0))}]]
+                }
+            }
+            lappend points $point
+            set last $point
+        }
+    }
+    return $points
+}
+
+# Where a repeater splits a routed net best: the point of its wire, on or
+# beside a cell row and clear of the tiles and SRAMs, whose larger distance to the
+# driver or to the farthest load is least. A long net that runs round a tile
+# then gets its repeater in the channel it climbs, and not beside its driver.
+proc eco_repeater_location {net x y} {
+    set block [ord::get_db_block]
+    # A wire can run beside a channel's rows, between their end and a tile;
+    # the legalizer then takes the repeater to the nearest site
+    set reach [ord::microns_to_dbu 3.0]
+    set rows {}
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        lappend rows [list [expr {[$box xMin] - $reach}] [$box yMin] [expr {[$box xMax] + $reach}] [$box yMax]]
+    }
+    set blocks {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        lappend blocks [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lassign [$iterm getAvgXY] found lx ly
+            lappend loads [list $lx $ly]
+        }
+    }
+    set best {}
+    set best_cost 0
+    foreach point [eco_route_points $net] {
+        lassign $point px py
+        set on_row 0
+        foreach box $rows {
+            lassign $box x0 y0 x1 y1
+            if {$px >= $x0 && $px <= $x1 && $py >= $y0 && $py <= $y1} {
+                set on_row 1
+                break
+            }
+        }
+        if {!$on_row} continue
+        set clear 1
+        foreach box $blocks {
+            lassign $box x0 y0 x1 y1
+            if {$px > $x0 && $px < $x1 && $py > $y0 && $py < $y1} {
+                set clear 0
+                break
+            }
+        }
+        if {!$clear} continue
+        set far 0
+        foreach load $loads {
+            lassign $load lx ly
+            set far [expr {max($far, abs($lx - $px) + abs($ly - $py))}]
+        }
+        set cost [expr {max($far, abs($x - $px) + abs($y - $py))}]
+        if {![llength $best] || $cost < $best_cost} {
+            set best $point
+            set best_cost $cost
+        }
+    }
+    return $best
+}
+
 proc eco_mend_slew {prefix round buffer} {
     set block [ord::get_db_block]
     set swapped 0
@@ -237,23 +335,32 @@ proc eco_mend_slew {prefix round buffer} {
             if {[$net getName] in $nets} continue
             lappend nets [$net getName]
             lassign [eco_net_driver $net] inst x y
-            # A driver with a buffer beside it waits for the next round's
-            # extraction, since the buffer's nets have no wires yet
+            # A driver with a repeater on its net waits for the next round's
+            # extraction, since the repeater's nets have no wires yet
             set key [expr {$inst eq "NULL" ? "port:[$net getName]" : [$inst getName]}]
             if {$key in $beside} continue
             set master [expr {$inst eq "NULL" ? "" : [[$inst getMaster] getName]}]
             set size [eco_drive $master]
-            set stronger [eco_stronger_cell $master [expr {int(ceil(2.0 * $size * $ratio))}]]
+            # Up to eight times the unit drive a stronger driver helps; past
+            # that the wire's own resistance sets the slew
+            set stronger [expr {$size >= 8 ? "" : [eco_stronger_cell $master [expr {int(ceil(2.0 * $size * $ratio))}]]}]
             if {$stronger ne ""} {
                 puts [format "slew %.0f%% of the limit at %s: %s %s -> %s" [expr {100 * $ratio}] $pin \
                     [$inst getName] $master $stronger]
                 $inst swapMaster [[ord::get_db] findMaster $stronger]
                 incr swapped
             } else {
-                puts [format "slew %.0f%% of the limit at %s: %s beside the driver of %s" [expr {100 * $ratio}] \
-                    $pin $buffer [$net getName]]
+                set location [eco_repeater_location $net $x $y]
+                set where "on its route"
+                if {![llength $location]} {
+                    set location [list $x $y]
+                    set where "beside its driver"
+                }
+                lassign $location rx ry
+                puts [format "slew %.0f%% of the limit at %s: %s %s of %s at (%.1f, %.1f)" [expr {100 * $ratio}] \
+                    $pin $buffer $where [$net getName] [ord::dbu_to_microns $rx] [ord::dbu_to_microns $ry]]
                 insert_buffer -net [get_nets [$net getName]] -buffer_cell $buffer \
-                    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+                    -location [list [ord::dbu_to_microns $rx] [ord::dbu_to_microns $ry]] \
                     -buffer_name eco_slew -net_name eco_slew_net
                 lappend beside $key
                 incr buffered
