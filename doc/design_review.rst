@@ -231,8 +231,13 @@ on any RTL assertion. "Passes in" names the runs that check an item, and
        propagated clocks and after global and detailed routing, and the
        budget table counts OCV on 500 ps of unshared clock path.
      - Setup at SS after the clock stage, global route and the post-route
-       repair stage of det_top_route_5, and sign-off's slack check.
-     - see det_top_route_5
+       repair stage of det_top_route_5 and det_top_route_6, and sign-off's
+       slack check.
+     - open: on det_top_route_6 the case came true on tile 5's feeder, from
+       its head register on a band tap to the channel between the tile rows
+       on a north tap, -56.1 ps on the first extraction and -16.3 ps after
+       three repair rounds; the path crosses between band and channel more
+       than once, which the next pass takes up
    * - C3
      - Lining each tile pin up by the tile's largest insertion puts the
        tile's flops up to about 60 ps before the top's. A tile output into
@@ -247,8 +252,9 @@ on any RTL assertion. "Passes in" names the runs that check an item, and
        own hold repair, which sees the tile's clock-to-output through its
        Liberty view.
      - Hold at FF in the top's repair stages and sign-off, and flat timing
-       at FF in both modes on det_top_route_5.
-     - see det_top_route_5
+       at FF in both modes.
+     - hold +10.0 ps at FF after the repair stage of det_top_route_6; flat
+       timing and sign-off of that pass not run
    * - C4
      - The target script limited only the latest register, at 700 ps. A
        register at 575 ps passes it and fails sign-off's 58.8 ps port skew,

@@ -4,9 +4,10 @@ det_tile leakage recovery, first full run
 The leakage-recovery ECO (``make tile-eco``, flow/det_tile/vt_recover.tcl)
 on a copy of the closed tile of det_tile_signoff_5, at the flow of commit
 ``413dc20`` (the recovery scripts are those of ``5aef213``). The closed tile
-was rebuilt through its post-route repair stage at this commit first, and
-the repaired database came out bit for bit the same as before (SHA-256
-``eb6fc16b...``), so det_tile_signoff_5 stands for the closed tile.
+was rebuilt through its post-route repair stage at that commit and again at
+``42a6760``, whose repair stage gained steps on the extracted wires, and
+both times the repaired database came out bit for bit the same as before
+(SHA-256 ``eb6fc16b...``), so det_tile_signoff_5 stands for the closed tile.
 
 Then ``make tile-eco-views`` wrote the recovered tile's views, one corner a
 session, and ``make tile-eco-signoff`` ran the full sign-off of

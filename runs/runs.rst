@@ -233,3 +233,11 @@ are ideal, so hold figures there are only a sanity check.
      - 0
      - 0
      - 4,201.6 in 7,163.2
+   * - `det_top_route_6 <det_top_route_6.rst>`_
+     - clock stage to final through make with the tile views of det_tile_signoff_5; clock nets named apart from their buffers; post-route repair on the extracted wires, three rounds, not clean
+     - -16.3 (after repair; -56.1 on the first extraction, +17.3 at global route)
+     - -31.9
+     - +10.0
+     - 0
+     - 0 router markers
+     - 81,915.7 with tiles and SRAMs, in 105,293.0

@@ -16,18 +16,19 @@ window scheduler and a configuration ring. The target is ASAP7 at 850 MHz
 ## Targets and results
 
 Figures come from the run named beside each. The tile's figures come from
-the flow at commit `5f49dbf`. The top's signed-off figures are still those
-of det_top_signoff_3 (flow at `3c55fb1`). Its fifth pass, with the clock
-distribution of `7407f0e`, is routed but was not yet through its post-route
-repair, final stage or sign-off. The fakeram views are typical only, so
-every figure that rests on them is an estimate. det_tile is signed off.
-det_top is not: slack, clocks and electrical are open (listed below and in
-signoff/pending).
+the flow at commit `5f49dbf`, its recovered figures from `413dc20`. The
+top's last sign-off is still det_top_signoff_3 (flow at `3c55fb1`); its
+sixth pass (det_top_route_6, flow at `d7f1b05`) is through its post-route
+repair and final stage. The fakeram views are typical only, so every figure
+that rests on them is an estimate. det_tile is signed off, before and after
+leakage recovery. det_top is not: the sixth pass misses setup by 16.3 ps
+on one feeder path of tile 5, and its sign-off and leakage recovery have not
+run (listed below and in signoff/pending).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| det_clk setup at SS (0.63 V, 100 C), 5% OCV, 35 ps uncertainty | 1.176 ns, WNS >= 0 | tile +91.4 ps; top -11.9 ps (2 endpoints), -74.4 ps on the fifth pass before its repair; flat across both levels -11.9 ps | det_tile_signoff_5, det_top_signoff_3, det_top_route_5 |
-| hold at FF, 8 ps uncertainty | >= 0 | tile +8.6 ps; top -13.8 ps (23 endpoints), +2.2 ps on the fifth pass before its repair; flat -25.1 ps across a tile pin | det_tile_signoff_5, det_top_signoff_3, det_top_route_5 |
+| det_clk setup at SS (0.63 V, 100 C), 5% OCV, 35 ps uncertainty | 1.176 ns, WNS >= 0 | tile +91.4 ps (recovered +91.4 ps); top -16.3 ps on 3 endpoints (TNS -31.9 ps) after repair on the sixth pass, -11.9 ps at det_top_signoff_3; flat across both levels -11.9 ps (det_top_signoff_3) | det_tile_signoff_5, det_tile_eco_1, det_top_route_6, det_top_signoff_3 |
+| hold at FF, 8 ps uncertainty | >= 0 | tile +8.6 ps (recovered +11.9 ps); top +10.0 ps after repair on the sixth pass, -13.8 ps at det_top_signoff_3; flat -25.1 ps across a tile pin (det_top_signoff_3) | det_tile_signoff_5, det_tile_eco_1, det_top_route_6, det_top_signoff_3 |
 | throughput | >= 6000 LLRs per 1000 det_clk cycles | 6000 (also in every sign-off run) | rtl_freeze, det_tile_signoff_5 |
 | latency, sample to LLR | <= 160 det_clk cycles | 143 (every run) | rtl_freeze |
 | tile size | about 28,000 cells | 28,999 logic cells at L = 3 (31,360 placed) | det_tile_signoff_5 |
@@ -35,16 +36,17 @@ signoff/pending).
 | tile utilization | 56%, synthesized and scan cells over the core at placement | 55.9% at placement; 58.7% final with the clock tree and repair (own script), 59.04% (sign-off's count) | det_tile_place_2, det_tile_signoff_5 |
 | die area | at most 7,600 um2 tile, 108,000 um2 top | 7,540.5 um2 (101.92 x 73.99 um); 106,821 um2 (447.55 x 238.68 um) | det_tile_signoff_5, det_top_signoff_3 |
 | channels between tiles | <= 10 um | 9.97 to 9.98 um between tiles, 9.91 um above the SRAM strip | det_top_signoff_3 (own script) |
-| routing layers | tile M1-M6, top M1-M7, power M7-M9 | tile routed on M2-M6; top routed on M2-M7, no router or DRC marker | det_tile_signoff_5, det_top_signoff_3, det_top_route_5 |
-| static IR drop | 0.6% tile, 2.4% top | tile 0.150% at 3.04 mW; top 0.95% (6.6 mV) at 65.7 mW on the bump plan | det_tile_signoff_5, det_top_signoff_3 |
-| clock insertion and skew | top registers at about 640 ps at SS (tile pins leading by the tile's 245 ps), at most 700 ps, every register within 58.8 ps of the mean | tile: 252.2 ps mean, port registers within 16.4 ps. Top signed off: 404.7 / 484.8 / 621.2 ps, port registers up to 106.5 ps from the mean. Fifth pass, clock stage: 609.6 / 636.4 / 660.3 ps (its own estimate), 678.4 / 702.7 / 748.6 ps (target script's placement estimate) | det_tile_signoff_5, det_top_signoff_3, det_top_clock_5 |
-| slew | <= 320 ps data, 60 ps clock | tile passes (clock 18.0 ps at TT); top 133 pins over at SS, 59 on the fifth pass before its repair | det_tile_signoff_5, det_top_signoff_3, det_top_route_5 |
-| Vt mix after recovery | SLVT <= 25%, RVT >= 30% of cells | before recovery: tile SLVT 23.0%, RVT 58.8%; top SLVT 7.4%, RVT 65.9% | det_tile_signoff_5, det_top_signoff_3 (own script) |
+| routing layers | tile M1-M6, top M1-M7, power M7-M9 | tile routed on M2-M6; top routed on M2-M7, no router marker after each repair round | det_tile_signoff_5, det_top_route_6 |
+| static IR drop | 0.6% tile, 2.4% top | tile 0.150% at 3.04 mW (recovered 0.149% at 2.90 mW); top 0.95% (6.6 mV) at 65.7 mW on the bump plan | det_tile_signoff_5, det_tile_eco_1, det_top_signoff_3 |
+| clock insertion and skew | top registers at about 640 ps at SS (tile pins leading by the tile's 245 ps), at most 700 ps, every register within 58.8 ps of the mean | tile: 252.1 ps mean, port registers within 16.4 ps. Top, sixth pass routed before repair (target script on extracted wires): 609.9 / 648.7 / 675.6 ps at SS, every register within 38.8 ps of the mean (25.7 ps at FF); signed off: det_top_signoff_3, 404.7 / 484.8 / 621.2 ps, port registers up to 106.5 ps from the mean | det_tile_signoff_5, det_top_route_6, det_top_signoff_3 |
+| slew | <= 320 ps data, 60 ps clock | tile passes (clock 18.0 ps at TT); top 0 pins over at SS after repair on the sixth pass (7 before it), 133 at det_top_signoff_3 | det_tile_signoff_5, det_top_route_6, det_top_signoff_3 |
+| Vt mix after recovery | SLVT <= 25%, RVT >= 30% of cells | tile recovered: SLVT 0.2%, RVT 90.7% (23.0% and 58.8% before); top not yet recovered: SLVT 7.7%, RVT 64.6% on the sixth pass before repair | det_tile_eco_1, det_top_route_6 (own script) |
+| leakage at TT after recovery | tile at most 0.015 mW, top at most 0.80 mW (planned, typical-only SRAMs) | tile 0.0115 mW (0.109 mW before, det_tile_signoff_4's layout); top not yet recovered | det_tile_eco_1 |
 | mutants | 26 of 30, 14 of 20 | 27 of 30, 20 of 20 (top draw); 30 of 30, 19 of 20 (tile draw, with the tile testbench) | det_top_signoff_3, det_tile_signoff_5 |
 | coverage | 90% lines and branches | 99.28% lines, 99.22% branches | det_top_signoff_3 |
 | scan shift, every chain | passes | tile 2 of 2 chains; top 17 of 17 chains | det_tile_signoff_5, det_top_signoff_3 |
 | four-state reset | no control output unknown after reset | passes | rtl_freeze |
-| sign-off | SIGNOFF PASS at both levels | det_tile SIGNOFF PASS; det_top not signed off (25 checks pass; slack, clocks and electrical open) | det_tile_signoff_5, det_top_signoff_3 |
+| sign-off | SIGNOFF PASS at both levels | det_tile SIGNOFF PASS, recovered det_tile-eco SIGNOFF PASS; det_top not signed off (det_top_signoff_3: 25 checks pass; slack, clocks and electrical open; the sixth pass not signed off) | det_tile_signoff_5, det_tile_eco_1, det_top_signoff_3 |
 
 ## What is closed and what is open
 
@@ -61,39 +63,48 @@ Closed:
 - det_tile through scan, clock tree, routing, the post-route repair stage,
   fill, GDS and its views for the top, and a full `signoff run
   signoff/det_tile.toml` with SIGNOFF PASS in func and shift at every
-  corner (det_tile_signoff_5). Its views now time the checks over the
-  det_clk slew with the tile's derates and agree with flat timing within
-  1.7 ps.
+  corner (det_tile_signoff_5). Its views time the checks over the det_clk
+  slew with the tile's derates and agree with flat timing within 1.7 ps.
+- det_tile's leakage recovery (det_tile_eco_1): 11,746 Vt swaps on a copy of
+  the closed tile, SLVT 23.0% -> 0.2%, RVT 58.8% -> 90.7%, leakage
+  0.0115 mW at TT against the planned 0.015 mW, with the closed setup slack
+  kept (+91.4 ps) and hold at +11.9 ps; `signoff run
+  signoff/det_tile-eco.toml` gives SIGNOFF PASS (28 checks, 18 frozen items
+  kept), and targets and scan shift pass on the recovered tile. Its views
+  for the top and its hand-off views are written.
 - det_top's clock distribution, built from the floorplan as the
-  specification describes it and reviewed (design review C1 to C6): at its
-  clock stage every register is within 26.8 ps of the mean, against 181.4 ps
-  before (det_top_clock_5).
+  specification describes it and reviewed (design review C1 to C6). Routed,
+  with its parasitics now read whole, every register is within 38.8 ps of
+  the mean at SS and the latest at 675.6 ps (det_top_route_6, before its
+  repair), against 181.4 ps and 666.2 ps on det_top_route_4.
 - The project's own check scripts, each seen to fail on a bad input: scan
   shift through every chain, the four-state reset simulation, flat timing
   across both levels, the target figures that sign-off does not measure, the
-  top's unit sizes and the top's bump feed points.
+  top's unit sizes, the top's bump feed points and the pin tables.
+- `make views` and the integration notes' pin order table, generated from
+  the placed floorplan.
 
 Open:
 
-- det_top's fifth pass (det_top_route_5) is routed with no marker, but its
-  post-route repair, final stage, sign-off, flat timing, scan shift and
-  targets have not run. Before repair it reads -74.4 ps of setup, from a
-  feeder path whose two flops share little of the clock tree, +2.2 ps of
-  hold and 59 slew misses.
-- The last signed-off top (det_top_signoff_3) still stands in
-  signoff/pending: setup -11.9 ps, hold -13.8 ps, 133 slew misses, port
-  registers up to 106.5 ps from the mean, and flat hold -25.1 ps at a tile
-  pin.
-- The target script reads the new tree's latest register at 748.6 ps with
-  its placement estimate, over the planned 700 ps. The routed figure is not
-  measured yet.
+- det_top's sixth pass (det_top_route_6) is routed, repaired and through its
+  final stage with hold +10.0 ps and no slew miss, but setup is -16.3 ps on
+  three endpoints of tile 5's feeder, from its head register in the band to
+  the channel between the tile rows. The repair stage's swaps did not hold
+  once the swapped cells were rerouted (three rounds: -2.9, -11.0, -16.3
+  ps). The path crosses between the band and the channel more than once; it
+  needs its logic kept on one side or its crossings on M7.
+- det_top's sign-off, flat timing, scan shift and targets on the sixth pass,
+  and the top's leakage recovery and its sign-off, have not run. The last
+  signed-off top (det_top_signoff_3) still stands in signoff/pending.
 - The buses to the upper tiles still climb the column channels on M5 and
-  M6. Resistance-aware layer assignment left M7 at 3.09% of its tracks.
+  M6. Resistance-aware layer assignment left M7 at 3.16% of its tracks.
+- The repair stage chooses a repeater's site by Manhattan distance, not by
+  distance along the wire (runs/det_top_route_6.rst).
 - The top reads fakeram LEFs with the supply rail ends cut back and the
   obstructions opened 0.2 um around the pins, which a real SRAM would have
-  to allow (Integration Notes, Hand-off views).
-- The leakage-recovery ECO, its sign-off configurations and the hand-off
-  views are not done.
+  to allow (Integration Notes, SRAM macros).
+- Release 1.0 (a clean `make signoff` with both recoveries) has not been
+  made.
 - Mutants that survive (three of the top's draw, one of the tile's) are
   listed with their arguments in tests/cases/README.md.
 
@@ -121,14 +132,22 @@ bad-input tests of the flat timing and target scripts.
 `make signoff` rebuilds both levels from a clean checkout to GDS and runs
 `signoff` on each (`make tile-signoff`, `make top-signoff`, both with
 `--record`) and the project's own scripts (`make scan-shift-tile
-scan-shift-top four-state flat-timing targets-tile targets-top`). It took
-about four hours on 15 cores before the post-route repair stage, whose
-rounds took up to an hour each at the top on a shared machine
-(det_top_route_5). Stages are redone when the content of their
-inputs changes, not their dates. After detailed routing, each level passes
-a repair stage (`make tile-route-eco`, `make top-route-eco`) that extracts the
-routed database, repairs at SS and FF and routes its changes, round by
-round until nothing fails. `make top-unit-sizes` counts the top's cells by
+scan-shift-top four-state flat-timing targets-tile targets-top`). Then it
+recovers leakage on copies of both closed levels (`make tile-eco`, `make
+top-eco`), signs the recovered levels off (`make tile-eco-signoff
+top-eco-signoff`), runs the own scripts on them (`make scan-shift-tile-eco
+scan-shift-top-eco flat-timing-eco targets-tile-eco targets-top-eco`) and
+writes the hand-off views (`make views`, into build/views, described in the
+integration notes). The build to the closed top took about four hours on
+15 cores before the post-route repair stage, each of whose rounds takes
+about 50 minutes at the top at 12 threads (det_top_route_6). Stages are
+redone when the content of their inputs changes, not their dates. After
+detailed routing, each level passes a repair stage (`make tile-route-eco`,
+`make top-route-eco`) that extracts the routed database, mends slew, setup
+and (at the top) hold on the extracted wires, repairs at SS and FF and
+routes its changes, round by round until nothing fails. `make pin-table`
+writes the top's pin order for the integration notes from the placed
+floorplan (`make test-pin-table` shows it failing on a pin off the edges). `make top-unit-sizes` counts the top's cells by
 unit. Detailed routing runs at 12 threads
 (`ROUTE_THREADS`, `TOP_ROUTE_THREADS`) and the other stages at 6; results
 repeat exactly at those counts.
