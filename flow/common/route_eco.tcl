@@ -473,6 +473,24 @@ proc eco_route {prefix round options} {
     error "detailed route still finds pins without access points after $attempt attempts"
 }
 
+# OPEN NETS
+# The router reports no marker for a net that it leaves without any wire.
+# On det_top_route_6 it left 62 such nets, each between two delay cells that
+# the hold mend chained in front of one endpoint and the legalizer set in
+# abutting rows, and sign-off found them open. Every signal net with two or
+# more pins must have a wire.
+proc eco_open_nets {} {
+    set open {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] in {POWER GROUND}} continue
+        set pins [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
+        if {$pins >= 2 && [$net getWire] eq "NULL"} {
+            lappend open [$net getName]
+        }
+    }
+    return $open
+}
+
 # ROUNDS
 proc eco_record {channel round figures added resized markers seconds} {
     set line [format "round %d setup_ps %.1f hold_ps %.1f slew_pins %d cap_pins %d added %d resized %d markers %s seconds %d" \
@@ -570,6 +588,13 @@ proc repair_routed {prefix args} {
         puts "round $round: $added cells added, $resized resized, [llength $changed] nets changed, $cleared routed nets cleared"
         eco_route $prefix $round $route_options
         set markers [detailed_route_num_drvs]
+        set open [eco_open_nets]
+        if {[llength $open]} {
+            puts $channel "round $round open_nets [llength $open]: [lrange $open 0 9]"
+            close $channel
+            write_db ${prefix}_failed.odb
+            error "round $round: detailed route left [llength $open] nets without a wire, first [lindex $open 0]"
+        }
         if {$markers > 0} {
             puts $channel "round $round markers $markers"
             close $channel
