@@ -8,6 +8,9 @@ was rebuilt through its post-route repair stage at that commit and again at
 ``42a6760``, whose repair stage gained steps on the extracted wires, and
 both times the repaired database came out bit for bit the same as before
 (SHA-256 ``eb6fc16b...``), so det_tile_signoff_5 stands for the closed tile.
+The later commits ``d7f1b05`` and ``02552af`` change only the stage's steps
+for slew misses and for nets left without a wire, of which the tile's rounds
+have none; the stage was not run again at them.
 
 Then ``make tile-eco-views`` wrote the recovered tile's views, one corner a
 session, and ``make tile-eco-signoff`` ran the full sign-off of

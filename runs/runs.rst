@@ -241,3 +241,11 @@ are ideal, so hold figures there are only a sanity check.
      - 0
      - 0 router markers
      - 81,915.7 with tiles and SRAMs, in 105,293.0
+   * - `det_top_signoff_4 <det_top_signoff_4.rst>`_
+     - full sign-off of det_top_route_6 (FAIL: slack open; routing, LVS and parasitics on 62 unrouted nets; electrical and clocks only on stale open items) and the own scripts
+     - -16.3
+     - -31.9
+     - +10.0
+     - 0
+     - 0 (DRC); 62 open nets
+     - 6,408.4 cells in 105,293.0

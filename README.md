@@ -17,18 +17,18 @@ window scheduler and a configuration ring. The target is ASAP7 at 850 MHz
 
 Figures come from the run named beside each. The tile's figures come from
 the flow at commit `5f49dbf`, its recovered figures from `413dc20`. The
-top's last sign-off is still det_top_signoff_3 (flow at `3c55fb1`); its
-sixth pass (det_top_route_6, flow at `d7f1b05`) is through its post-route
-repair and final stage. The fakeram views are typical only, so every figure
-that rests on them is an estimate. det_tile is signed off, before and after
-leakage recovery. det_top is not: the sixth pass misses setup by 16.3 ps
-on one feeder path of tile 5, and its sign-off and leakage recovery have not
-run (listed below and in signoff/pending).
+top's figures come from its sixth pass (det_top_route_6, flow at `d7f1b05`)
+and its sign-off det_top_signoff_4, unless another run is named. The
+fakeram views are typical only, so every figure that rests on them is an
+estimate. det_tile is signed off, before and after leakage recovery. det_top
+is not: setup misses by 16.3 ps on one feeder path of tile 5, and 62 nets
+between hold delay cells were left unrouted (listed below and in
+signoff/pending); its leakage recovery has not run.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| det_clk setup at SS (0.63 V, 100 C), 5% OCV, 35 ps uncertainty | 1.176 ns, WNS >= 0 | tile +91.4 ps (recovered +91.4 ps); top -16.3 ps on 3 endpoints (TNS -31.9 ps) after repair on the sixth pass, -11.9 ps at det_top_signoff_3; flat across both levels -11.9 ps (det_top_signoff_3) | det_tile_signoff_5, det_tile_eco_1, det_top_route_6, det_top_signoff_3 |
-| hold at FF, 8 ps uncertainty | >= 0 | tile +8.6 ps (recovered +11.9 ps); top +10.0 ps after repair on the sixth pass, -13.8 ps at det_top_signoff_3; flat -25.1 ps across a tile pin (det_top_signoff_3) | det_tile_signoff_5, det_tile_eco_1, det_top_route_6, det_top_signoff_3 |
+| det_clk setup at SS (0.63 V, 100 C), 5% OCV, 35 ps uncertainty | 1.176 ns, WNS >= 0 | tile +91.4 ps (recovered +91.4 ps); top -16.3 ps on 3 endpoints (TNS -31.9 ps); flat across both levels -11.9 ps on det_top_signoff_3, not run on the sixth pass | det_tile_signoff_5, det_tile_eco_1, det_top_signoff_4, det_top_signoff_3 |
+| hold at FF, 8 ps uncertainty | >= 0 | tile +8.6 ps (recovered +11.9 ps); top +10.0 ps; flat -25.1 ps across a tile pin on det_top_signoff_3, not run on the sixth pass | det_tile_signoff_5, det_tile_eco_1, det_top_signoff_4, det_top_signoff_3 |
 | throughput | >= 6000 LLRs per 1000 det_clk cycles | 6000 (also in every sign-off run) | rtl_freeze, det_tile_signoff_5 |
 | latency, sample to LLR | <= 160 det_clk cycles | 143 (every run) | rtl_freeze |
 | tile size | about 28,000 cells | 28,999 logic cells at L = 3 (31,360 placed) | det_tile_signoff_5 |
@@ -36,17 +36,17 @@ run (listed below and in signoff/pending).
 | tile utilization | 56%, synthesized and scan cells over the core at placement | 55.9% at placement; 58.7% final with the clock tree and repair (own script), 59.04% (sign-off's count) | det_tile_place_2, det_tile_signoff_5 |
 | die area | at most 7,600 um2 tile, 108,000 um2 top | 7,540.5 um2 (101.92 x 73.99 um); 106,821 um2 (447.55 x 238.68 um) | det_tile_signoff_5, det_top_signoff_3 |
 | channels between tiles | <= 10 um | 9.97 to 9.98 um between tiles, 9.91 um above the SRAM strip | det_top_signoff_3 (own script) |
-| routing layers | tile M1-M6, top M1-M7, power M7-M9 | tile routed on M2-M6; top routed on M2-M7, no router marker after each repair round | det_tile_signoff_5, det_top_route_6 |
-| static IR drop | 0.6% tile, 2.4% top | tile 0.150% at 3.04 mW (recovered 0.149% at 2.90 mW); top 0.95% (6.6 mV) at 65.7 mW on the bump plan | det_tile_signoff_5, det_tile_eco_1, det_top_signoff_3 |
-| clock insertion and skew | top registers at about 640 ps at SS (tile pins leading by the tile's 245 ps), at most 700 ps, every register within 58.8 ps of the mean | tile: 252.1 ps mean, port registers within 16.4 ps. Top, sixth pass routed before repair (target script on extracted wires): 609.9 / 648.7 / 675.6 ps at SS, every register within 38.8 ps of the mean (25.7 ps at FF); signed off: det_top_signoff_3, 404.7 / 484.8 / 621.2 ps, port registers up to 106.5 ps from the mean | det_tile_signoff_5, det_top_route_6, det_top_signoff_3 |
-| slew | <= 320 ps data, 60 ps clock | tile passes (clock 18.0 ps at TT); top 0 pins over at SS after repair on the sixth pass (7 before it), 133 at det_top_signoff_3 | det_tile_signoff_5, det_top_route_6, det_top_signoff_3 |
-| Vt mix after recovery | SLVT <= 25%, RVT >= 30% of cells | tile recovered: SLVT 0.2%, RVT 90.7% (23.0% and 58.8% before); top not yet recovered: SLVT 7.7%, RVT 64.6% on the sixth pass before repair | det_tile_eco_1, det_top_route_6 (own script) |
-| leakage at TT after recovery | tile at most 0.015 mW, top at most 0.80 mW (planned, typical-only SRAMs) | tile 0.0115 mW (0.109 mW before, det_tile_signoff_4's layout); top not yet recovered | det_tile_eco_1 |
+| routing layers | tile M1-M6, top M1-M7, power M7-M9 | tile routed on M2-M6; top routed on M2-M7 with no router marker, but 62 nets between hold delay cells without any wire | det_tile_signoff_5, det_top_signoff_4 |
+| static IR drop | 0.6% tile, 2.4% top | tile 0.150% at 3.04 mW (recovered 0.149% at 2.90 mW); top 0.60% (4.2 mV) at 66.3 mW on the bump plan | det_tile_signoff_5, det_tile_eco_1, det_top_signoff_4 |
+| clock insertion and skew | top registers at about 640 ps at SS (tile pins leading by the tile's 245 ps), at most 700 ps, every register within 58.8 ps of the mean | tile: 252.1 ps mean, port registers within 16.4 ps. Top: 609.4 / 648.1 / 675.1 ps at SS, every register within 38.7 ps of the mean (own script), port registers within 45.7 ps (sign-off), clock slew 54.8 ps at TT | det_tile_signoff_5, det_top_signoff_4 |
+| slew | <= 320 ps data, 60 ps clock | tile passes (clock 18.0 ps at TT); top passes (0 pins over; 133 on det_top_signoff_3) | det_tile_signoff_5, det_top_signoff_4 |
+| Vt mix after recovery | SLVT <= 25%, RVT >= 30% of cells | tile recovered: SLVT 0.2%, RVT 90.7% (23.0% and 58.8% before); top not yet recovered: SLVT 7.6%, RVT 64.9% | det_tile_eco_1, det_top_signoff_4 (own script) |
+| leakage at TT after recovery | tile at most 0.015 mW, top at most 0.80 mW (planned, typical-only SRAMs) | tile 0.0115 mW (0.109 mW before, det_tile_signoff_4's layout); top 0.852 mW before recovery, not yet recovered | det_tile_eco_1, det_top_signoff_4 |
 | mutants | 26 of 30, 14 of 20 | 27 of 30, 20 of 20 (top draw); 30 of 30, 19 of 20 (tile draw, with the tile testbench) | det_top_signoff_3, det_tile_signoff_5 |
 | coverage | 90% lines and branches | 99.28% lines, 99.22% branches | det_top_signoff_3 |
-| scan shift, every chain | passes | tile 2 of 2 chains; top 17 of 17 chains | det_tile_signoff_5, det_top_signoff_3 |
+| scan shift, every chain | passes | tile 2 of 2 chains (recovered 2 of 2); top 17 of 17 chains | det_tile_signoff_5, det_tile_eco_1, det_top_signoff_4 |
 | four-state reset | no control output unknown after reset | passes | rtl_freeze |
-| sign-off | SIGNOFF PASS at both levels | det_tile SIGNOFF PASS, recovered det_tile-eco SIGNOFF PASS; det_top not signed off (det_top_signoff_3: 25 checks pass; slack, clocks and electrical open; the sixth pass not signed off) | det_tile_signoff_5, det_tile_eco_1, det_top_signoff_3 |
+| sign-off | SIGNOFF PASS at both levels | det_tile SIGNOFF PASS, recovered det_tile-eco SIGNOFF PASS; det_top SIGNOFF FAIL, 23 checks pass, slack open, routing, LVS and parasitics fail on the 62 open nets, electrical and clocks fail only on their stale open items, which are removed | det_tile_signoff_5, det_tile_eco_1, det_top_signoff_4 |
 
 ## What is closed and what is open
 
@@ -86,16 +86,20 @@ Closed:
 
 Open:
 
-- det_top's sixth pass (det_top_route_6) is routed, repaired and through its
-  final stage with hold +10.0 ps and no slew miss, but setup is -16.3 ps on
-  three endpoints of tile 5's feeder, from its head register in the band to
-  the channel between the tile rows. The repair stage's swaps did not hold
-  once the swapped cells were rerouted (three rounds: -2.9, -11.0, -16.3
-  ps). The path crosses between the band and the channel more than once; it
-  needs its logic kept on one side or its crossings on M7.
-- det_top's sign-off, flat timing, scan shift and targets on the sixth pass,
-  and the top's leakage recovery and its sign-off, have not run. The last
-  signed-off top (det_top_signoff_3) still stands in signoff/pending.
+- det_top's sixth pass (det_top_route_6, det_top_signoff_4) passes 23
+  sign-off checks, with hold +10.0 ps, no slew miss, port registers within
+  45.7 ps and IR 0.60%, but setup is -16.3 ps on three endpoints of tile 5's
+  feeder, from its head register in the band to the channel between the tile
+  rows. The repair stage's swaps did not hold once the swapped cells were
+  rerouted (three rounds: -2.9, -11.0, -16.3 ps). The path crosses between
+  the band and the channel more than once; it needs its logic kept on one
+  side or its crossings on M7.
+- 62 nets between chained hold delay cells were left without any wire by the
+  router, which reported no marker; sign-off's routing, LVS and parasitics
+  checks fail on them. The repair stage now stops on such a net, so the next
+  pass must place or size those cells differently.
+- Flat timing on the sixth pass, the top's leakage recovery and its
+  sign-off, and the top's hand-off views have not run.
 - The buses to the upper tiles still climb the column channels on M5 and
   M6. Resistance-aware layer assignment left M7 at 3.16% of its tracks.
 - The repair stage chooses a repeater's site by Manhattan distance, not by
