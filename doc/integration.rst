@@ -196,7 +196,7 @@ it. None of the views is kept in the repository.
      - the same, for the top's own wiring
    * - SDC
      - func and shift, each read on the recovered tile and written out
-       resolved, so that it needs none of the project's helpers
+       resolved, so that it needs none of the project's Tcl procedures
      - func and shift, made the same way
 
 The timing models leave out the driving cells, the output loads, the port

@@ -65,7 +65,7 @@ switch $view {
         file delete $out.bloated
     }
     sdc {
-        # Resolved, so that it needs none of the project's helpers
+        # Resolved, so that it needs none of the project's Tcl procedures
         write_sdc -no_timestamp $out
     }
 }
