@@ -855,6 +855,15 @@ parasitics), so routing will move them by some tens of ps. Sign-off's limit
 on port registers (within 58.8 ps of the mean) holds because every register
 group is balanced, and not only those at the ports.
 
+After routing, the repair stage may clock a register later on purpose. A
+register that misses setup on the extracted wires, while every path that it
+launches has at least 100 ps to spare, gets its clock pin behind a BUFx4 of
+its own on its leaf net (about 25 ps at SS, two at most in a round). This is
+meant for the store registers of an upper tile's feeder, which sit in the
+channel between the rows and are clocked by the north tap, about 90 ps
+(with OCV) before the band's tap clocks the head register that launches into
+them. Such a register stays well within the spread above.
+
 
 Floorplan
 =========

@@ -443,6 +443,83 @@ proc eco_mend_setup {setup_corner setup_margin} {
     return $swapped
 }
 
+# USEFUL SKEW
+# On det_top_route_6 the only setup misses were the store registers of tile
+# 5's feeder in the channel between the tile rows. Their north tap clocks
+# them about 90 ps before the band's tap clocks the head register that
+# launches into them, and every path they launch has more than 390 ps to
+# spare. A register that misses the margin, and whose own paths out keep at
+# least the reserve, is therefore clocked later: its clock pin goes behind a
+# delay buffer of its own, two at most, shared by the registers of one leaf
+# net. The data wires stay as routed, where a swapped cell's reroute gave
+# back more than the swap gained. Hold into the register is mended on the
+# extracted wires afterwards.
+proc eco_clock_iterm {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isClocked]} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
+proc eco_mend_skew {setup_corner setup_margin buffer reserve} {
+    # Path ends go stale at the next search, so the ends are read first
+    set ends {}
+    foreach end [find_timing_paths -path_delay max -scenes $setup_corner -slack_max $setup_margin \
+        -group_path_count 200 -endpoint_path_count 1] {
+        set iterm [sta::sta_to_db_pin [$end pin]]
+        if {$iterm eq "NULL"} continue
+        lappend ends [get_full_name [$end pin]] $iterm
+    }
+
+    set groups {}
+    foreach {data iterm} $ends {
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[$master isBlock] || ![$master isSequential]} continue
+        set clock [eco_clock_iterm $inst]
+        if {$clock eq "" || [$clock getNet] eq "NULL"} continue
+        set launch [find_timing_paths -path_delay max -scenes $setup_corner \
+            -from [get_cells -of_objects [sta::get_port_pin_error pin $data]] -group_path_count 1 -endpoint_path_count 1]
+        if {[llength $launch]} {
+            set spare [sta::time_sta_ui [[lindex $launch 0] slack]]
+            if {$spare < $reserve} {
+                puts [format "useful skew: %s launches with %.1f ps, under the %.1f ps reserve" $data $spare $reserve]
+                continue
+            }
+        }
+        set clock_pin [string range $data 0 [string last / $data]][[$clock getMTerm] getName]
+        dict lappend groups [[$clock getNet] getName] [list $clock $clock_pin $data]
+    }
+
+    set inserted 0
+    dict for {net members} $groups {
+        foreach step {1 2} {
+            set worst {}
+            foreach member $members {
+                lappend worst [get_property [sta::get_port_pin_error pin [lindex $member 2]] slack_max]
+            }
+            set worst [tcl::mathfunc::min {*}$worst]
+            if {$worst >= $setup_margin} break
+            set pins {}
+            foreach member $members {
+                lappend pins [lindex $member 1]
+            }
+            insert_buffer -load_pins $pins -buffer_cell $buffer -buffer_name eco_skew -net_name eco_skew_net
+            [[lindex $members 0 0] getNet] setSigType CLOCK
+            incr inserted
+            set now {}
+            foreach member $members {
+                lappend now [get_property [sta::get_port_pin_error pin [lindex $member 2]] slack_max]
+            }
+            puts [format "useful skew %d on %s (%d registers): worst %.1f -> %.1f ps" \
+                $step $net [llength $members] $worst [tcl::mathfunc::min {*}$now]]
+        }
+    }
+    return $inserted
+}
+
 # ROUTING
 # An ECO route can stop on a pin without an access point (DRT-1231), also on
 # a net that was not changed. Its wires are removed and the route is run again.
@@ -491,6 +568,19 @@ proc eco_open_nets {} {
     return $open
 }
 
+# The detailed router leaves a net without a guide unrouted, so every
+# changed net with two or more pins must have one before it runs
+proc eco_unguided_nets {nets} {
+    set unguided {}
+    foreach net $nets {
+        set pins [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
+        if {$pins >= 2 && ![llength [$net getGuides]]} {
+            lappend unguided [$net getName]
+        }
+    }
+    return $unguided
+}
+
 # ROUNDS
 proc eco_record {channel round figures added resized markers seconds} {
     set line [format "round %d setup_ps %.1f hold_ps %.1f slew_pins %d cap_pins %d added %d resized %d markers %s seconds %d" \
@@ -506,7 +596,7 @@ proc eco_record {channel round figures added resized markers seconds} {
 proc repair_routed {prefix args} {
     sta::parse_key_args "repair_routed" args \
         keys {-corners -setup_corner -hold_corner -setup_margin -hold_margin -rounds -hold_buffer -slew_buffer
-            -route_options} flags {-hold_on_extracted}
+            -route_options -skew_buffer -skew_reserve} flags {-hold_on_extracted}
     sta::check_argc_eq0 "repair_routed" $args
     foreach key {-corners -setup_corner -hold_corner -setup_margin -hold_margin -rounds -hold_buffer -slew_buffer} {
         if {![info exists keys($key)]} {
@@ -537,11 +627,21 @@ proc repair_routed {prefix args} {
         set start [clock seconds]
 
         # Repair
+        # The global router learns of a net only through the database's
+        # callbacks while it is in incremental mode, and gives no guide to a
+        # net made before that. On det_top_route_6 the delay cells set on the
+        # extracted wires came first, and 62 of their nets got no guide and
+        # no wire. Incremental mode therefore starts before any edit.
         remove_fillers
         set cells [eco_cells]
         set connections [eco_connections]
+        global_route -start_incremental
         lassign [eco_mend_slew $prefix $round $keys(-slew_buffer)] swapped buffered
         puts $channel "round $round slew drivers_swapped $swapped buffers_beside $buffered"
+        set skewed 0
+        if {[info exists keys(-skew_buffer)]} {
+            set skewed [eco_mend_skew $keys(-setup_corner) $setup_margin $keys(-skew_buffer) $keys(-skew_reserve)]
+        }
         set upsized [eco_mend_setup $keys(-setup_corner) $setup_margin]
         # At the top hold is mended on the extracted wires too, because the
         # placement estimates move its long clock tree's skew: delay cells go
@@ -552,12 +652,11 @@ proc repair_routed {prefix args} {
         if {[info exists flags(-hold_on_extracted)]} {
             set delayed [eco_mend_hold $keys(-hold_corner) $setup_margin $hold_margin $keys(-hold_buffer)]
         }
-        puts $channel [format "round %d extracted wires: setup cells_swapped %d hold delay_cells %d setup_ps %.1f hold_ps %.1f" \
-            $round $upsized $delayed \
+        puts $channel [format "round %d extracted wires: skew buffers %d setup cells_swapped %d hold delay_cells %d setup_ps %.1f hold_ps %.1f" \
+            $round $skewed $upsized $delayed \
             [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $keys(-setup_corner)] max]] \
             [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $keys(-hold_corner)] min]]]
         flush $channel
-        global_route -start_incremental
 
         # On a routed block the resizer takes its trees from the global routes,
         # some of which miss a pin of a net inside one routing cell (RSZ-0074),
@@ -578,6 +677,13 @@ proc repair_routed {prefix args} {
 
         # Detailed route
         set changed [eco_changed_nets $cells $connections]
+        set unguided [eco_unguided_nets $changed]
+        if {[llength $unguided]} {
+            puts $channel "round $round unguided_nets [llength $unguided]: [lrange $unguided 0 9]"
+            close $channel
+            write_db ${prefix}_failed.odb
+            error "round $round: global route left [llength $unguided] changed nets without a guide, first [lindex $unguided 0]"
+        }
         set cleared 0
         foreach net $changed {
             if {[$net getWire] ne "NULL"} {

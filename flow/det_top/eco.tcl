@@ -26,9 +26,15 @@ set eco_rounds 3
 set setup_margin_ps 5
 set hold_buffer BUFx2_ASAP7_75t_R
 set slew_buffer BUFx4f_ASAP7_75t_R
+
+# A skew buffer is the clock tree's smallest, about 25 ps at SS. The reserve
+# covers two of them and the setup margin on the paths that the delayed
+# register launches.
+set skew_buffer BUFx4_ASAP7_75t_L
+set skew_reserve_ps 100
 repair_routed $build_dir/5_2_eco -corners $clock_corners -setup_corner SS -hold_corner FF \
     -setup_margin $setup_margin_ps -hold_margin $hold_margin_ps -rounds $eco_rounds -hold_buffer $hold_buffer \
-    -slew_buffer $slew_buffer -hold_on_extracted
+    -slew_buffer $slew_buffer -skew_buffer $skew_buffer -skew_reserve $skew_reserve_ps -hold_on_extracted
 check_legal
 global_connect
 check_supplies
