@@ -454,6 +454,11 @@ proc eco_mend_setup {setup_corner setup_margin} {
 # net. The data wires stay as routed, where a swapped cell's reroute gave
 # back more than the swap gained. Hold into the register is mended on the
 # extracted wires afterwards.
+#
+# The delay stays inside the clock budget: no register of the group may come
+# later than the ceiling or farther than the spread after the registers'
+# mean, both at the setup corner as the mean of early and late arrival. A
+# register clocked late already is left to the setup swaps.
 proc eco_clock_iterm {inst} {
     foreach iterm [$inst getITerms] {
         if {[$iterm isClocked]} {
@@ -463,7 +468,12 @@ proc eco_clock_iterm {inst} {
     return ""
 }
 
-proc eco_mend_skew {setup_corner setup_margin buffer reserve} {
+proc eco_clock_arrival {pin clock corner} {
+    set arrival [::clock_arrival::at_vertex [lindex [[sta::get_port_pin_error pin $pin] vertices] 0] rise 1]
+    return [sta::time_sta_ui [dict get $arrival $clock $corner]]
+}
+
+proc eco_mend_skew {setup_corner setup_margin buffer reserve ceiling spread} {
     # Path ends go stale at the next search, so the ends are read first
     set ends {}
     foreach end [find_timing_paths -path_delay max -scenes $setup_corner -slack_max $setup_margin \
@@ -492,16 +502,39 @@ proc eco_mend_skew {setup_corner setup_margin buffer reserve} {
         set clock_pin [string range $data 0 [string last / $data]][[$clock getMTerm] getName]
         dict lappend groups [[$clock getNet] getName] [list $clock $clock_pin $data]
     }
+    if {![dict size $groups]} {
+        return 0
+    }
+
+    # The latest a register may be clocked, for each clock
+    set latest {}
+    foreach name [lmap clock [sta::all_clocks] {get_name $clock}] {
+        set mean [mean_clock_arrival $name $setup_corner]
+        dict set latest $name [expr {min($ceiling, $mean + $spread)}]
+    }
 
     set inserted 0
     dict for {net members} $groups {
+        set step_ps 0.0
         foreach step {1 2} {
             set worst {}
+            set room {}
+            set arrivals {}
             foreach member $members {
                 lappend worst [get_property [sta::get_port_pin_error pin [lindex $member 2]] slack_max]
+                set clock [get_name [lindex [get_property [sta::get_port_pin_error pin [lindex $member 1]] clocks] 0]]
+                set arrival [eco_clock_arrival [lindex $member 1] $clock $setup_corner]
+                lappend arrivals $arrival
+                lappend room [expr {[dict get $latest $clock] - $arrival}]
             }
             set worst [tcl::mathfunc::min {*}$worst]
+            set room [tcl::mathfunc::min {*}$room]
             if {$worst >= $setup_margin} break
+            # The first buffer's own delay stands for the second's
+            if {$room < max($step_ps, 25.0)} {
+                puts [format "useful skew on %s: %.1f ps of clock budget left, the registers stay as they are" $net $room]
+                break
+            }
             set pins {}
             foreach member $members {
                 lappend pins [lindex $member 1]
@@ -510,11 +543,15 @@ proc eco_mend_skew {setup_corner setup_margin buffer reserve} {
             [[lindex $members 0 0] getNet] setSigType CLOCK
             incr inserted
             set now {}
-            foreach member $members {
+            set later {}
+            foreach member $members arrival $arrivals {
                 lappend now [get_property [sta::get_port_pin_error pin [lindex $member 2]] slack_max]
+                set clock [get_name [lindex [get_property [sta::get_port_pin_error pin [lindex $member 1]] clocks] 0]]
+                lappend later [expr {[eco_clock_arrival [lindex $member 1] $clock $setup_corner] - $arrival}]
             }
-            puts [format "useful skew %d on %s (%d registers): worst %.1f -> %.1f ps" \
-                $step $net [llength $members] $worst [tcl::mathfunc::min {*}$now]]
+            set step_ps [tcl::mathfunc::max {*}$later]
+            puts [format "useful skew %d on %s (%d registers): worst %.1f -> %.1f ps, clock %.1f ps later" \
+                $step $net [llength $members] $worst [tcl::mathfunc::min {*}$now] $step_ps]
         }
     }
     return $inserted
@@ -596,7 +633,7 @@ proc eco_record {channel round figures added resized markers seconds} {
 proc repair_routed {prefix args} {
     sta::parse_key_args "repair_routed" args \
         keys {-corners -setup_corner -hold_corner -setup_margin -hold_margin -rounds -hold_buffer -slew_buffer
-            -route_options -skew_buffer -skew_reserve} flags {-hold_on_extracted}
+            -route_options -skew_buffer -skew_reserve -skew_ceiling -skew_spread} flags {-hold_on_extracted}
     sta::check_argc_eq0 "repair_routed" $args
     foreach key {-corners -setup_corner -hold_corner -setup_margin -hold_margin -rounds -hold_buffer -slew_buffer} {
         if {![info exists keys($key)]} {
@@ -640,7 +677,8 @@ proc repair_routed {prefix args} {
         puts $channel "round $round slew drivers_swapped $swapped buffers_beside $buffered"
         set skewed 0
         if {[info exists keys(-skew_buffer)]} {
-            set skewed [eco_mend_skew $keys(-setup_corner) $setup_margin $keys(-skew_buffer) $keys(-skew_reserve)]
+            set skewed [eco_mend_skew $keys(-setup_corner) $setup_margin $keys(-skew_buffer) $keys(-skew_reserve) \
+                $keys(-skew_ceiling) $keys(-skew_spread)]
         }
         set upsized [eco_mend_setup $keys(-setup_corner) $setup_margin]
         # At the top hold is mended on the extracted wires too, because the

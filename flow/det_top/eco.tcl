@@ -29,12 +29,16 @@ set slew_buffer BUFx4f_ASAP7_75t_R
 
 # A skew buffer is the clock tree's smallest, about 25 ps at SS. The reserve
 # covers two of them and the setup margin on the paths that the delayed
-# register launches.
+# register launches. The ceiling and spread keep 10 ps inside the clock
+# targets (700 ps, and 58.8 ps from the mean), for the reroute.
 set skew_buffer BUFx4_ASAP7_75t_L
 set skew_reserve_ps 100
+set skew_ceiling_ps 690
+set skew_spread_ps 48.8
 repair_routed $build_dir/5_2_eco -corners $clock_corners -setup_corner SS -hold_corner FF \
     -setup_margin $setup_margin_ps -hold_margin $hold_margin_ps -rounds $eco_rounds -hold_buffer $hold_buffer \
-    -slew_buffer $slew_buffer -skew_buffer $skew_buffer -skew_reserve $skew_reserve_ps -hold_on_extracted
+    -slew_buffer $slew_buffer -skew_buffer $skew_buffer -skew_reserve $skew_reserve_ps \
+    -skew_ceiling $skew_ceiling_ps -skew_spread $skew_spread_ps -hold_on_extracted
 check_legal
 global_connect
 check_supplies
