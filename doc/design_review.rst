@@ -233,11 +233,12 @@ on any RTL assertion. "Passes in" names the runs that check an item, and
      - Setup at SS after the clock stage, global route and the post-route
        repair stage of det_top_route_5 and det_top_route_6, and sign-off's
        slack check.
-     - open: on det_top_route_6 the case came true on tile 5's feeder, from
-       its head register on a band tap to the channel between the tile rows
-       on a north tap, -56.1 ps on the first extraction and -16.3 ps after
-       three repair rounds; the path crosses between band and channel more
-       than once, which the next pass takes up
+     - closed: on det_top_route_6 the case came true on tile 5's feeder,
+       from its head register on a band tap to the channel between the tile
+       rows on a north tap, -56.1 ps on the first extraction. The repair
+       stage now clocks such a register later where its own paths have
+       room, inside the clock targets (det_top_route_7), and det_top_signoff_5
+       passes with +5.8 ps
    * - C3
      - Lining each tile pin up by the tile's largest insertion puts the
        tile's flops up to about 60 ps before the top's. A tile output into

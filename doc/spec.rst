@@ -858,11 +858,14 @@ group is balanced, and not only those at the ports.
 After routing, the repair stage may clock a register later on purpose. A
 register that misses setup on the extracted wires, while every path that it
 launches has at least 100 ps to spare, gets its clock pin behind a BUFx4 of
-its own on its leaf net (about 25 ps at SS, two at most in a round). This is
-meant for the store registers of an upper tile's feeder, which sit in the
-channel between the rows and are clocked by the north tap, about 90 ps
-(with OCV) before the band's tap clocks the head register that launches into
-them. Such a register stays well within the spread above.
+its own on its leaf net (about 25 ps at SS, two at most in a round). A
+buffer goes in only while every register behind it stays before 690 ps and
+within 48.8 ps of the mean at SS, 10 ps inside the limits of the table above
+and of the target script, which leaves room for the reroute. This is meant
+for the store registers of an upper tile's feeder, which sit in the channel
+between the rows. Their north tap shares only the trunk and the register
+H-tree with the band's tap that clocks the head register launching into
+them, so OCV on the rest costs them about 90 ps at SS (det_top_route_7).
 
 
 Floorplan

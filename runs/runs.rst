@@ -249,3 +249,19 @@ are ideal, so hold figures there are only a sanity check.
      - 0
      - 0 (DRC); 62 open nets
      - 6,408.4 cells in 105,293.0
+   * - `det_top_route_7 <det_top_route_7.rst>`_
+     - post-route repair and final stage again on det_top_route_6's routing: incremental global route from the first edit, guide check, useful skew inside the clock budget; clean after one round
+     - +5.8 (+5.2 with two skew buffers a group, which broke the clock targets)
+     - 0
+     - +6.8
+     - 0
+     - 0 router markers, 0 open nets
+     - 81,914.3 with tiles and SRAMs, in 105,293.0
+   * - `det_top_signoff_5 <det_top_signoff_5.rst>`_
+     - full sign-off of det_top_route_7 (SIGNOFF PASS, 29 checks) and the own scripts
+     - +5.8
+     - 0
+     - +6.8
+     - 0
+     - 0
+     - 6,407.0 cells in 105,293.0

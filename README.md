@@ -16,37 +16,38 @@ window scheduler and a configuration ring. The target is ASAP7 at 850 MHz
 ## Targets and results
 
 Figures come from the run named beside each. The tile's figures come from
-the flow at commit `5f49dbf`, its recovered figures from `413dc20`. The
-top's figures come from its sixth pass (det_top_route_6, flow at `d7f1b05`)
-and its sign-off det_top_signoff_4, unless another run is named. The
-fakeram views are typical only, so every figure that rests on them is an
-estimate. det_tile is signed off, before and after leakage recovery. det_top
-is not: setup misses by 16.3 ps on one feeder path of tile 5, and 62 nets
-between hold delay cells were left unrouted (listed below and in
-signoff/pending); its leakage recovery has not run.
+the flow at commit `5f49dbf`, its recovered figures from `413dc20` (the
+tile's repair stage was rebuilt at `6f25aa5` and gave the same database bit
+for bit). The top's figures come from its seventh pass (det_top_route_7,
+flow at `6f25aa5`) and its sign-off det_top_signoff_5, unless another run is
+named. The fakeram views are typical only, so every figure that rests on
+them is an estimate. det_tile is signed off, before and after leakage
+recovery, and det_top is signed off before recovery. The top's leakage
+recovery, its sign-off and release 1.0 (one `make signoff` from a clean
+checkout) are still open.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| det_clk setup at SS (0.63 V, 100 C), 5% OCV, 35 ps uncertainty | 1.176 ns, WNS >= 0 | tile +91.4 ps (recovered +91.4 ps); top -16.3 ps on 3 endpoints (TNS -31.9 ps); flat across both levels -11.9 ps on det_top_signoff_3, not run on the sixth pass | det_tile_signoff_5, det_tile_eco_1, det_top_signoff_4, det_top_signoff_3 |
-| hold at FF, 8 ps uncertainty | >= 0 | tile +8.6 ps (recovered +11.9 ps); top +10.0 ps; flat -25.1 ps across a tile pin on det_top_signoff_3, not run on the sixth pass | det_tile_signoff_5, det_tile_eco_1, det_top_signoff_4, det_top_signoff_3 |
+| det_clk setup at SS (0.63 V, 100 C), 5% OCV, 35 ps uncertainty | 1.176 ns, WNS >= 0 | tile +91.4 ps (recovered +91.4 ps); top +5.8 ps; flat across both levels +5.8 ps, +367.4 ps across a tile pin | det_tile_signoff_5, det_tile_eco_1, det_top_signoff_5 |
+| hold at FF, 8 ps uncertainty | >= 0 | tile +8.6 ps (recovered +11.9 ps); top +6.8 ps; flat +6.8 ps, +13.2 ps across a tile pin, in func and shift | det_tile_signoff_5, det_tile_eco_1, det_top_signoff_5 |
 | throughput | >= 6000 LLRs per 1000 det_clk cycles | 6000 (also in every sign-off run) | rtl_freeze, det_tile_signoff_5 |
 | latency, sample to LLR | <= 160 det_clk cycles | 143 (every run) | rtl_freeze |
 | tile size | about 28,000 cells | 28,999 logic cells at L = 3 (31,360 placed) | det_tile_signoff_5 |
 | top size, own cells | about 15,000; planned size corrected to 38,609 at synthesis | 38,609 at synthesis (breakdown by unit in the specification) | det_top_signoff_3 |
 | tile utilization | 56%, synthesized and scan cells over the core at placement | 55.9% at placement; 58.7% final with the clock tree and repair (own script), 59.04% (sign-off's count) | det_tile_place_2, det_tile_signoff_5 |
-| die area | at most 7,600 um2 tile, 108,000 um2 top | 7,540.5 um2 (101.92 x 73.99 um); 106,821 um2 (447.55 x 238.68 um) | det_tile_signoff_5, det_top_signoff_3 |
-| channels between tiles | <= 10 um | 9.97 to 9.98 um between tiles, 9.91 um above the SRAM strip | det_top_signoff_3 (own script) |
-| routing layers | tile M1-M6, top M1-M7, power M7-M9 | tile routed on M2-M6; top routed on M2-M7 with no router marker, but 62 nets between hold delay cells without any wire | det_tile_signoff_5, det_top_signoff_4 |
-| static IR drop | 0.6% tile, 2.4% top | tile 0.150% at 3.04 mW (recovered 0.149% at 2.90 mW); top 0.60% (4.2 mV) at 66.3 mW on the bump plan | det_tile_signoff_5, det_tile_eco_1, det_top_signoff_4 |
-| clock insertion and skew | top registers at about 640 ps at SS (tile pins leading by the tile's 245 ps), at most 700 ps, every register within 58.8 ps of the mean | tile: 252.1 ps mean, port registers within 16.4 ps. Top: 609.4 / 648.1 / 675.1 ps at SS, every register within 38.7 ps of the mean (own script), port registers within 45.7 ps (sign-off), clock slew 54.8 ps at TT | det_tile_signoff_5, det_top_signoff_4 |
-| slew | <= 320 ps data, 60 ps clock | tile passes (clock 18.0 ps at TT); top passes (0 pins over; 133 on det_top_signoff_3) | det_tile_signoff_5, det_top_signoff_4 |
-| Vt mix after recovery | SLVT <= 25%, RVT >= 30% of cells | tile recovered: SLVT 0.2%, RVT 90.7% (23.0% and 58.8% before); top not yet recovered: SLVT 7.6%, RVT 64.9% | det_tile_eco_1, det_top_signoff_4 (own script) |
-| leakage at TT after recovery | tile at most 0.015 mW, top at most 0.80 mW (planned, typical-only SRAMs) | tile 0.0115 mW (0.109 mW before, det_tile_signoff_4's layout); top 0.852 mW before recovery, not yet recovered | det_tile_eco_1, det_top_signoff_4 |
+| die area | at most 7,600 um2 tile, 108,000 um2 top | 7,540.5 um2 (101.92 x 73.99 um); 106,770 um2 (sign-off's goal check) | det_tile_signoff_5, det_top_signoff_5 |
+| channels between tiles | <= 10 um | 9.97 to 9.98 um between tiles, 9.91 um above the SRAM strip | det_top_signoff_5 (own script) |
+| routing layers | tile M1-M6, top M1-M7, power M7-M9 | tile routed on M2-M6; top routed on M2-M7, no router marker and no open net | det_tile_signoff_5, det_top_signoff_5 |
+| static IR drop | 0.6% tile, 2.4% top | tile 0.150% at 3.04 mW (recovered 0.149% at 2.90 mW); top 0.64% (4.5 mV) at 66.3 mW on the bump plan | det_tile_signoff_5, det_tile_eco_1, det_top_signoff_5 |
+| clock insertion and skew | top registers at about 640 ps at SS (tile pins leading by the tile's 245 ps), at most 700 ps, every register within 58.8 ps of the mean | tile: 252.1 ps mean, port registers within 16.4 ps. Top: 610.4 / 649.0 / 692.5 ps at SS, every register within 43.5 ps of the mean (own script, with 6 registers' groups clocked later by the repair stage), port registers within 20.9 ps (sign-off), clock slew 54.8 ps at TT | det_tile_signoff_5, det_top_signoff_5 |
+| slew | <= 320 ps data, 60 ps clock | tile passes (clock 18.0 ps at TT); top passes (0 pins over, worst 319 ps at SS; 133 over on det_top_signoff_3) | det_tile_signoff_5, det_top_signoff_5 |
+| Vt mix after recovery | SLVT <= 25%, RVT >= 30% of cells | tile recovered: SLVT 0.2%, RVT 90.7% (23.0% and 58.8% before); top not yet recovered: SLVT 7.6%, RVT 64.9% | det_tile_eco_1, det_top_signoff_5 (own script) |
+| leakage at TT after recovery | tile at most 0.015 mW, top at most 0.80 mW (planned, typical-only SRAMs) | tile 0.0115 mW (0.109 mW before, det_tile_signoff_4's layout); top 0.852 mW before recovery, not yet recovered | det_tile_eco_1, det_top_signoff_5 |
 | mutants | 26 of 30, 14 of 20 | 27 of 30, 20 of 20 (top draw); 30 of 30, 19 of 20 (tile draw, with the tile testbench) | det_top_signoff_3, det_tile_signoff_5 |
 | coverage | 90% lines and branches | 99.28% lines, 99.22% branches | det_top_signoff_3 |
-| scan shift, every chain | passes | tile 2 of 2 chains (recovered 2 of 2); top 17 of 17 chains | det_tile_signoff_5, det_tile_eco_1, det_top_signoff_4 |
+| scan shift, every chain | passes | tile 2 of 2 chains (recovered 2 of 2); top 17 of 17 chains | det_tile_signoff_5, det_tile_eco_1, det_top_signoff_5 |
 | four-state reset | no control output unknown after reset | passes | rtl_freeze |
-| sign-off | SIGNOFF PASS at both levels | det_tile SIGNOFF PASS, recovered det_tile-eco SIGNOFF PASS; det_top SIGNOFF FAIL, 23 checks pass, slack open, routing, LVS and parasitics fail on the 62 open nets, electrical and clocks fail only on their stale open items, which are removed | det_tile_signoff_5, det_tile_eco_1, det_top_signoff_4 |
+| sign-off | SIGNOFF PASS at both levels | det_tile SIGNOFF PASS, recovered det_tile-eco SIGNOFF PASS; det_top SIGNOFF PASS (29 checks); recovered det_top-eco not yet run | det_tile_signoff_5, det_tile_eco_1, det_top_signoff_5 |
 
 ## What is closed and what is open
 
@@ -73,10 +74,15 @@ Closed:
   kept), and targets and scan shift pass on the recovered tile. Its views
   for the top and its hand-off views are written.
 - det_top's clock distribution, built from the floorplan as the
-  specification describes it and reviewed (design review C1 to C6). Routed,
-  with its parasitics now read whole, every register is within 38.8 ps of
-  the mean at SS and the latest at 675.6 ps (det_top_route_6, before its
-  repair), against 181.4 ps and 666.2 ps on det_top_route_4.
+  specification describes it and reviewed (design review C1 to C6). On the
+  final top every register is within 43.5 ps of the mean at SS and the
+  latest at 692.5 ps, against 181.4 ps and 666.2 ps on det_top_route_4.
+- det_top through scan, clock tree, routing, the post-route repair stage
+  (one round, with six groups of registers clocked later inside the clock
+  budget), fill and GDS, and a full `signoff run signoff/det_top.toml` with
+  SIGNOFF PASS in func and shift at every corner (det_top_signoff_5). Flat
+  timing across both levels, scan shift through all 17 chains and the
+  targets pass on it.
 - The project's own check scripts, each seen to fail on a bad input: scan
   shift through every chain, the four-state reset simulation, flat timing
   across both levels, the target figures that sign-off does not measure, the
@@ -86,33 +92,28 @@ Closed:
 
 Open:
 
-- det_top's sixth pass (det_top_route_6, det_top_signoff_4) passes 23
-  sign-off checks, with hold +10.0 ps, no slew miss, port registers within
-  45.7 ps and IR 0.60%, but setup is -16.3 ps on three endpoints of tile 5's
-  feeder, from its head register in the band to the channel between the tile
-  rows. The repair stage's swaps did not hold once the swapped cells were
-  rerouted (three rounds: -2.9, -11.0, -16.3 ps). The path crosses between
-  the band and the channel more than once; it needs its logic kept on one
-  side or its crossings on M7.
-- 62 nets between chained hold delay cells were left without any wire by the
-  router, which reported no marker; sign-off's routing, LVS and parasitics
-  checks fail on them. The repair stage now stops on such a net, so the next
-  pass must place or size those cells differently.
-- Flat timing on the sixth pass, the top's leakage recovery and its
-  sign-off, and the top's hand-off views have not run.
+- The top's leakage recovery, its sign-off (signoff/det_top-eco.toml) and
+  the own scripts on it, and the top's hand-off views.
+- Release 1.0: one `make signoff` from a clean checkout, both recoveries
+  included, has not been made. The closed top was built stage by stage
+  through make, and its repair stage was run again on det_top_route_6's
+  routing (runs/det_top_route_7.rst).
 - The buses to the upper tiles still climb the column channels on M5 and
   M6. Resistance-aware layer assignment left M7 at 3.16% of its tracks.
+- The feeder of an upper tile keeps logic in the band and in the channel
+  between the tile rows, and its worst path crosses between them more than
+  once. The repair stage closes it by clocking the store registers later.
 - The repair stage chooses a repeater's site by Manhattan distance, not by
-  distance along the wire (runs/det_top_route_6.rst).
+  distance along the wire, and judges a setup swap on the wires before the
+  swapped cell is rerouted (runs/det_top_route_6.rst).
 - The top reads fakeram LEFs with the supply rail ends cut back and the
   obstructions opened 0.2 um around the pins, which a real SRAM would have
   to allow (Integration Notes, SRAM macros).
-- Release 1.0 (a clean `make signoff` with both recoveries) has not been
-  made.
 - Mutants that survive (three of the top's draw, one of the tile's) are
   listed with their arguments in tests/cases/README.md.
 
-Every open item with its figure is in signoff/pending.
+signoff/pending lists every miss that sign-off or the project's scripts
+still find on a level's database with its figure; it is empty now.
 
 ## Using the repository
 
@@ -148,7 +149,8 @@ about 50 minutes at the top at 12 threads (det_top_route_6). Stages are
 redone when the content of their inputs changes, not their dates. After
 detailed routing, each level passes a repair stage (`make tile-route-eco`,
 `make top-route-eco`) that extracts the routed database, mends slew, setup
-and (at the top) hold on the extracted wires, repairs at SS and FF and
+and (at the top) hold on the extracted wires, clocks a register that misses
+setup later where its own paths have room (at the top), repairs at SS and FF and
 routes its changes, round by round until nothing fails. `make pin-table`
 writes the top's pin order for the integration notes from the placed
 floorplan (`make test-pin-table` shows it failing on a pin off the edges). `make top-unit-sizes` counts the top's cells by
