@@ -254,8 +254,8 @@ on any RTL assertion. "Passes in" names the runs that check an item, and
        Liberty view.
      - Hold at FF in the top's repair stages and sign-off, and flat timing
        at FF in both modes.
-     - hold +10.0 ps at FF after the repair stage of det_top_route_6; flat
-       timing and sign-off of that pass not run
+     - closed: hold +6.8 ps at FF on det_top_signoff_5, and flat timing
+       +6.8 ps in func and shift with +13.2 ps across a tile pin
    * - C4
      - The target script limited only the latest register, at 700 ps. A
        register at 575 ps passes it and fails sign-off's 58.8 ps port skew,

@@ -265,3 +265,11 @@ are ideal, so hold figures there are only a sanity check.
      - 0
      - 0
      - 6,407.0 cells in 105,293.0
+   * - `det_top_eco_1 <det_top_eco_1.rst>`_
+     - leakage recovery of det_top_signoff_5's top with the recovered tile's views, full sign-off of det_top-eco (SIGNOFF PASS) and the hand-off views
+     - +5.8
+     - 0
+     - +9.2
+     - 0
+     - 0
+     - 6,407.0 cells in 105,293.0

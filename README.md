@@ -21,10 +21,9 @@ tile's repair stage was rebuilt at `6f25aa5` and gave the same database bit
 for bit). The top's figures come from its seventh pass (det_top_route_7,
 flow at `6f25aa5`) and its sign-off det_top_signoff_5, unless another run is
 named. The fakeram views are typical only, so every figure that rests on
-them is an estimate. det_tile is signed off, before and after leakage
-recovery, and det_top is signed off before recovery. The top's leakage
-recovery, its sign-off and release 1.0 (one `make signoff` from a clean
-checkout) are still open.
+them is an estimate. Both levels are signed off, before and after leakage
+recovery (the top's recovery, det_top_eco_1, at `ee3defe`). Release 1.0, one
+`make signoff` from a clean checkout, is still open.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -41,13 +40,13 @@ checkout) are still open.
 | static IR drop | 0.6% tile, 2.4% top | tile 0.150% at 3.04 mW (recovered 0.149% at 2.90 mW); top 0.64% (4.5 mV) at 66.3 mW on the bump plan | det_tile_signoff_5, det_tile_eco_1, det_top_signoff_5 |
 | clock insertion and skew | top registers at about 640 ps at SS (tile pins leading by the tile's 245 ps), at most 700 ps, every register within 58.8 ps of the mean | tile: 252.1 ps mean, port registers within 16.4 ps. Top: 610.4 / 649.0 / 692.5 ps at SS, every register within 43.5 ps of the mean (own script, with 6 registers' groups clocked later by the repair stage), port registers within 20.9 ps (sign-off), clock slew 54.8 ps at TT | det_tile_signoff_5, det_top_signoff_5 |
 | slew | <= 320 ps data, 60 ps clock | tile passes (clock 18.0 ps at TT); top passes (0 pins over, worst 319 ps at SS; 133 over on det_top_signoff_3) | det_tile_signoff_5, det_top_signoff_5 |
-| Vt mix after recovery | SLVT <= 25%, RVT >= 30% of cells | tile recovered: SLVT 0.2%, RVT 90.7% (23.0% and 58.8% before); top not yet recovered: SLVT 7.6%, RVT 64.9% | det_tile_eco_1, det_top_signoff_5 (own script) |
-| leakage at TT after recovery | tile at most 0.015 mW, top at most 0.80 mW (planned, typical-only SRAMs) | tile 0.0115 mW (0.109 mW before, det_tile_signoff_4's layout); top 0.852 mW before recovery, not yet recovered | det_tile_eco_1, det_top_signoff_5 |
+| Vt mix after recovery | SLVT <= 25%, RVT >= 30% of cells | tile recovered: SLVT 0.2%, RVT 90.7% (23.0% and 58.8% before); top recovered: SLVT 1.3%, RVT 91.5% (7.6% and 64.9% before) | det_tile_eco_1, det_top_eco_1 (own script) |
+| leakage at TT after recovery | tile at most 0.015 mW, top at most 0.80 mW (planned, typical-only SRAMs) | tile 0.0115 mW (0.109 mW before, det_tile_signoff_4's layout); top 0.796 mW by sign-off (0.852 mW before), which rests mostly on the SRAMs' typical-only views and is an estimate | det_tile_eco_1, det_top_eco_1 |
 | mutants | 26 of 30, 14 of 20 | 27 of 30, 20 of 20 (top draw); 30 of 30, 19 of 20 (tile draw, with the tile testbench) | det_top_signoff_3, det_tile_signoff_5 |
 | coverage | 90% lines and branches | 99.28% lines, 99.22% branches | det_top_signoff_3 |
-| scan shift, every chain | passes | tile 2 of 2 chains (recovered 2 of 2); top 17 of 17 chains | det_tile_signoff_5, det_tile_eco_1, det_top_signoff_5 |
+| scan shift, every chain | passes | tile 2 of 2 chains (recovered 2 of 2); top 17 of 17 chains (recovered 17 of 17) | det_tile_signoff_5, det_tile_eco_1, det_top_signoff_5, det_top_eco_1 |
 | four-state reset | no control output unknown after reset | passes | rtl_freeze |
-| sign-off | SIGNOFF PASS at both levels | det_tile SIGNOFF PASS, recovered det_tile-eco SIGNOFF PASS; det_top SIGNOFF PASS (29 checks); recovered det_top-eco not yet run | det_tile_signoff_5, det_tile_eco_1, det_top_signoff_5 |
+| sign-off | SIGNOFF PASS at both levels | det_tile SIGNOFF PASS, recovered det_tile-eco SIGNOFF PASS; det_top SIGNOFF PASS (29 checks), recovered det_top-eco SIGNOFF PASS (30 checks, 24 frozen items kept) | det_tile_signoff_5, det_tile_eco_1, det_top_signoff_5, det_top_eco_1 |
 
 ## What is closed and what is open
 
@@ -87,13 +86,18 @@ Closed:
   shift through every chain, the four-state reset simulation, flat timing
   across both levels, the target figures that sign-off does not measure, the
   top's unit sizes, the top's bump feed points and the pin tables.
-- `make views` and the integration notes' pin order table, generated from
-  the placed floorplan.
+- det_top's leakage recovery (det_top_eco_1): 13,233 Vt swaps on a copy of
+  the closed top, with the recovered tile's views, SLVT 7.6% -> 1.3%, RVT
+  64.9% -> 91.5%, own cells' leakage 0.0615 -> 0.0185 mW by report_power,
+  the closed setup and hold slack kept (+5.8 / +9.2 ps); `signoff run
+  signoff/det_top-eco.toml` gives SIGNOFF PASS (30 checks, 24 frozen items kept), and flat timing, targets and scan
+  shift pass on the recovered levels.
+- `make views` writes every hand-off view of both levels from the recovered
+  databases (build/views, with MANIFEST.sha256), and the integration notes'
+  pin order table is generated from the placed floorplan.
 
 Open:
 
-- The top's leakage recovery, its sign-off (signoff/det_top-eco.toml) and
-  the own scripts on it, and the top's hand-off views.
 - Release 1.0: one `make signoff` from a clean checkout, both recoveries
   included, has not been made. The closed top was built stage by stage
   through make, and its repair stage was run again on det_top_route_6's
