@@ -1024,9 +1024,9 @@ is 5.7 A/mm2, so each 16 um pad on the 40 um grid feeds about 9.1 mA. With
 20% of each of M8 and M9 on each rail, and M8 taken at the 0.4 ohm per square
 used for M9, the mesh behaves as a sheet of about 2 ohm per square. Spreading
 9.1 mA from a pad over its 40 um cell drops about 1.4 mV (0.2%), and the M7
-straps add well under 1 mV. This is a hand estimate, not an analysis. The IR
-run on the bump plan has not been made, and check_power_grid has only shown
-both nets connected.
+straps add well under 1 mV. This is a hand estimate, not an analysis. Sign-off's
+static IR run on the bump plan later read 0.150% in the tile
+(det_tile_signoff_5) and 0.64% at the top (det_top_signoff_5).
 
 Leakage recovery
 ----------------
@@ -1413,4 +1413,4 @@ wire between the scheduler at the west end and the band. The feeder's path
 through the bank arbiter into a buffer RAM address has +76.7 ps. Either path
 can take a register stage if routing or the clock tree costs more slack. Flat
 timing across the tile boundary, hold at FF on the top and the shift mode
-have not been run.
+were not run on that placement.
