@@ -21,7 +21,9 @@ The global router hears of a new net only through the database's callbacks
 while it is in incremental mode. The delay cells and repeaters set on the
 extracted wires came before ``global_route -start_incremental``, so their
 nets were unknown to it, and the detailed router skips a net without a
-guide and reports no marker. Incremental mode now starts before the round's
+guide and reports no marker. det_top_signoff_4's record put the cause on
+the legalizer's abutting rows, which described where the cells sat, not why
+their nets had no wire. Incremental mode now starts before the round's
 first edit. A second check stops the stage before detailed route on any
 changed net with two or more pins and no guide; on det_top_route_6's
 repaired database it counts the same 62 nets.
