@@ -208,14 +208,38 @@ top-signoff: $(TOP)/6_final.odb
 	$(SIGNOFF) run signoff/det_top.toml -j $(SIGNOFF_CORES) --record --out build/signoff/det_top
 
 # Then the leakage recovery of each level, the recovered levels' sign-off and
-# own checks, and the hand-off views
+# own checks, and the hand-off views. One graph, run RELEASE_JOBS at a time: the
+# tile's sign-off, recovery and checks go on beside the top's layout, which is
+# the longest chain. Each stage keeps its pinned thread count, so the results do
+# not depend on the order. -k makes every check that can run, run.
+RELEASE_JOBS ?= 3
+RELEASE_GOALS := tile-signoff top-signoff scan-shift-tile scan-shift-top four-state flat-timing \
+	targets-tile targets-top tile-eco-signoff top-eco-signoff scan-shift-tile-eco scan-shift-top-eco \
+	flat-timing-eco targets-tile-eco targets-top-eco views
+.PHONY: release-graph
+
 signoff:
-	$(MAKE) tile-views
-	$(MAKE) top-final
-	$(MAKE) -k tile-signoff top-signoff scan-shift-tile scan-shift-top four-state flat-timing targets-tile targets-top
-	$(MAKE) tile-eco-views
-	$(MAKE) top-eco
-	$(MAKE) -k tile-eco-signoff top-eco-signoff scan-shift-tile-eco scan-shift-top-eco flat-timing-eco \
-		targets-tile-eco targets-top-eco views
+	$(MAKE) -k -j$(RELEASE_JOBS) release-graph
+
+# The top's layout is listed first so that it takes the first free slot
+release-graph: top-final tile-views $(RELEASE_GOALS)
+
 include flow/eco.mk
 include flow/views.mk
+
+# What each step reads beyond its own prerequisites: the checks read the final
+# databases and the sign-off runs' folders, the recoveries their level's
+# sign-off report, and each top run its tile's run. The edges hold only inside
+# this graph, so that each check can still be made alone on what is built.
+ifneq ($(filter release-graph,$(MAKECMDGOALS)),)
+top-signoff: tile-signoff tile-views
+scan-shift-tile targets-tile: $(TILE)/6_final.odb
+scan-shift-top: $(TOP)/6_final.odb $(TILE)/6_final.odb
+targets-top: $(TOP)/6_final.odb tile-views
+flat-timing: tile-signoff top-signoff
+$(TILE_ECO)/vt_recover.stamp: tile-signoff
+$(TOP_ECO)/vt_recover.stamp: top-signoff
+tile-eco-signoff: tile-eco-views tile-signoff
+top-eco-signoff: tile-eco-signoff top-signoff
+flat-timing-eco: tile-eco-signoff top-eco-signoff
+endif
