@@ -12,7 +12,7 @@ export FLOW_HOME ?= /opt/orfs/flow
 export PDK_ROOT ?= /opt/pdk
 
 STAMP := flow/common/stamp.sh
-OPENROAD := openroad -no_init -exit
+OPENROAD := $(CURDIR)/flow/common/fixed_env.sh openroad -no_init -exit
 OPENROAD_VERSION := $(shell openroad -version 2>/dev/null)
 YOSYS_VERSION := $(shell yosys -V 2>/dev/null)
 KLAYOUT_VERSION := $(shell klayout -v 2>/dev/null)
