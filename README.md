@@ -147,9 +147,12 @@ top-eco`), signs the recovered levels off (`make tile-eco-signoff
 top-eco-signoff`), runs the own scripts on them (`make scan-shift-tile-eco
 scan-shift-top-eco flat-timing-eco targets-tile-eco targets-top-eco`) and
 writes the hand-off views (`make views`, into build/views, described in the
-integration notes). The build to the closed top took about four hours on
-15 cores before the post-route repair stage, each of whose rounds takes
-about 50 minutes at the top at 12 threads (det_top_route_6). Stages are
+integration notes). It runs these as one graph, `RELEASE_JOBS` (3) steps at
+a time with `-k`: the tile's sign-off, recovery and checks run beside the
+top's layout, and each step waits for the files and sign-off folders it
+reads. The longest chain (tile layout, top layout, top sign-off, top
+recovery, its sign-off, flat timing on the recovered levels, views) is
+about seven hours on 15 cores by the stage times of the closed build. Stages are
 redone when the content of their inputs changes, not their dates. After
 detailed routing, each level passes a repair stage (`make tile-route-eco`,
 `make top-route-eco`) that extracts the routed database, mends slew, setup
@@ -159,8 +162,14 @@ routes its changes, round by round until nothing fails. `make pin-table`
 writes the top's pin order for the integration notes from the placed
 floorplan (`make test-pin-table` shows it failing on a pin off the edges). `make top-unit-sizes` counts the top's cells by
 unit. Detailed routing runs at 12 threads
-(`ROUTE_THREADS`, `TOP_ROUTE_THREADS`) and the other stages at 6; results
-repeat exactly at those counts.
+(`ROUTE_THREADS`, `TOP_ROUTE_THREADS`), the recovery and view stages at 4
+(`ECO_THREADS`) and the other stages at 6. Every OpenROAD stage runs through
+flow/common/fixed_env.sh, which passes the tool only the search path, home,
+temporary folder, kit location and the flow's own variables: some of
+OpenROAD's choices between equal candidates follow heap addresses, which the
+environment moves, and the top's placement gave a different database under
+`make -j3` until the environment was fixed. Results repeat exactly at the
+pinned thread counts; written SPEF and GDS differ only in their date.
 
 The top's detailed route stops after eight passes. Router markers at the
 turned fakeram pins are counted apart, and any other marker stops the stage
