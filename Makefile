@@ -192,7 +192,8 @@ test-flow-checks: $(TILE)/3_place.odb
 	mkdir -p build/flow
 	ODB=$< $(OPENROAD) -log build/flow/test_flow_checks.log tests/cases/flow_checks/bad_inputs.tcl > /dev/null
 
-ci: bench tile-bench tile-place tile-check test-floorplan-check test-flow-checks tile-early top-early four-state test-flat-timing test-targets-tile
+ci: bench tile-bench tile-place tile-check test-floorplan-check test-flow-checks tile-early top-early four-state test-flat-timing test-targets-tile \
+	test-compare-builds
 
 # DET_TOP FLOORPLAN AND PLACEMENT
 include flow/det_top/rules.mk

@@ -312,3 +312,31 @@ test-pin-table:
 		> $(PIN_CASES)/off_edge.log 2>&1
 	grep -qF "pin sample_valid at (200.000, 100.000) is on neither the south nor the west edge" $(PIN_CASES)/off_edge.log
 	@echo "pin table generator failed on the bad input"
+
+# BUILD COMPARISON
+# A rebuild's files against the build that a result came from, equal in bytes
+# or, where only dates or the database's own layout differ, in content
+.PHONY: test-compare-builds
+
+COMPARE_CASES := build/compare/cases
+COMPARE_TEST_ODB ?= $(TILE)/3_place.odb
+
+# Dates alone must pass; a moved box, a changed capacitance and a moved cell
+# must each fail
+test-compare-builds: $(COMPARE_TEST_ODB)
+	rm -rf $(COMPARE_CASES)
+	mkdir -p $(COMPARE_CASES)
+	python3 tests/cases/compare_builds/make_cases.py $(COMPARE_CASES)
+	python3 scripts/compare_builds.py $(COMPARE_CASES)/first $(COMPARE_CASES)/second dated.gds dated.spef \
+		> $(COMPARE_CASES)/dated.log
+	! python3 scripts/compare_builds.py $(COMPARE_CASES)/first $(COMPARE_CASES)/second moved.gds loaded.spef \
+		> $(COMPARE_CASES)/changed.log
+	grep -qF "FAIL moved.gds: differs as GDS without dates" $(COMPARE_CASES)/changed.log
+	grep -qF "FAIL loaded.spef: differs as SPEF without *DATE" $(COMPARE_CASES)/changed.log
+	cp $< $(COMPARE_CASES)/first/place.odb
+	ODB=$< OUT=$(COMPARE_CASES)/second/place.odb $(OPENROAD) -threads 1 tests/cases/compare_builds/moved_cell.tcl \
+		> /dev/null
+	! python3 scripts/compare_builds.py $(COMPARE_CASES)/first $(COMPARE_CASES)/second place.odb \
+		> $(COMPARE_CASES)/moved_cell.log
+	grep -qF "FAIL place.odb: differs as DEF" $(COMPARE_CASES)/moved_cell.log
+	@echo "build comparison failed on every changed input"

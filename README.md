@@ -136,7 +136,13 @@ the tile testbench under the tile's configuration (`--only bench`),
 the det_tile flow through placement with the flow's own checks, the floorplan
 and scan check (also seen to fail on bad inputs), `signoff run --early` on the
 placed tile and the synthesized top, the four-state reset simulation, and the
-bad-input tests of the flat timing and target scripts.
+bad-input tests of the flat timing, target and build comparison scripts.
+
+`python3 scripts/compare_builds.py REBUILD BUILD FILE...` compares a
+rebuild's files with those of the build that a result came from: equal
+bytes, or, where only dates or the database's own byte layout differ, equal
+DEF, SPEF without its date, or GDS without its dates. The release record uses
+it.
 
 `make signoff` rebuilds both levels from a clean checkout to GDS and runs
 `signoff` on each (`make tile-signoff`, `make top-signoff`, both with
