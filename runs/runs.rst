@@ -273,3 +273,11 @@ are ideal, so hold figures there are only a sanity check.
      - 0
      - 0
      - 6,407.0 cells in 105,293.0
+   * - `release_1_0 <release_1_0.rst>`_
+     - make signoff from a clean checkout at 6941948, not complete: both levels' layout equal to the closed databases, det_tile, det_top and det_tile-eco SIGNOFF PASS, own scripts pass on the closed levels; the top's recovery and after not run
+     - +5.8
+     - 0
+     - +6.8
+     - 0
+     - 0
+     - 6,407.0 cells in 105,293.0

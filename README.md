@@ -23,7 +23,11 @@ flow at `6f25aa5`) and its sign-off det_top_signoff_5, unless another run is
 named. The fakeram views are typical only, so every figure that rests on
 them is an estimate. Both levels are signed off, before and after leakage
 recovery (the top's recovery, det_top_eco_1, at `ee3defe`). Release 1.0, one
-`make signoff` from a clean checkout, is still open.
+`make signoff` from a clean checkout, is not complete: a clean run at
+`6941948` rebuilt both levels equal to the closed databases and gave
+SIGNOFF PASS for det_tile, det_top and the recovered det_tile, with the own
+scripts passing on the closed levels, but stopped during the top's recovery
+(runs/release_1_0.rst).
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -98,10 +102,13 @@ Closed:
 
 Open:
 
-- Release 1.0: one `make signoff` from a clean checkout, both recoveries
-  included, has not been made. The closed top was built stage by stage
-  through make, and its repair stage was run again on det_top_route_6's
-  routing (runs/det_top_route_7.rst).
+- Release 1.0: the clean run of `make signoff` at `6941948`
+  (runs/release_1_0.rst) repeats every closed database (35 of 35 files
+  equal by scripts/compare_builds.py) and passes det_tile, det_top and
+  det_tile-eco sign-off, scan shift, four-state, flat timing and targets on
+  the closed levels. The top's recovery, det_top-eco sign-off, the own
+  scripts on the recovered top, flat timing on the recovered levels and the
+  views have not run from a clean checkout; the tag v1.0 is not set.
 - The buses to the upper tiles still climb the column channels on M5 and
   M6. Resistance-aware layer assignment left M7 at 3.16% of its tracks.
 - The feeder of an upper tile keeps logic in the band and in the channel
