@@ -10,11 +10,12 @@ its pinned thread count.
 
 Status: **not complete**. The run started at 19:18 UTC and had finished
 both levels' layout, both closed sign-offs, the tile's recovery and its
-sign-off, and every own script on the closed levels when it had to be
-stopped at 23:30 UTC, during the top's recovery (``make top-eco``). The
-top's recovery, its sign-off, the own scripts on the recovered top, flat
-timing on the recovered levels and the hand-off views have not run from this
-checkout. The release is not made, and the tag v1.0 is not set.
+sign-off, every own script on the closed levels and the top's recovery
+(``make top-eco``, 22:46 to 23:08) when it had to be stopped at 23:30 UTC,
+during the recovered top's sign-off. That sign-off, the own scripts on the
+recovered top, flat timing on the recovered levels and the hand-off views
+have not run from this checkout. The release is not made, and the tag v1.0
+is not set.
 
 A first attempt, and why it was stopped
 ---------------------------------------
@@ -99,9 +100,12 @@ compared; the logs are compared without their run times.
    * - det_tile leakage recovery: database, netlist, views
      - equal bytes (6_final.odb b3d33767e13a); SPEF and GDS equal without
        their dates
+   * - det_top leakage recovery: database, netlist, recovery report
+     - database equal as DEF, netlist and vt_recover.rpt equal bytes (13,233
+       swaps, SLVT 1.3%, RVT 91.5%), SPEF and GDS equal without their dates
 
-``python3 scripts/compare_builds.py`` on 35 files of the clean run's build
-against the closed build: 35 of 35 equal.
+``python3 scripts/compare_builds.py`` on 40 files of the clean run's build
+against the closed build: 40 of 40 equal.
 
 The global and detailed route databases differ in bytes that DEF does not
 show, while their DEF (placement, every wire and via), logs and reports are
@@ -151,8 +155,8 @@ Sign-off and own scripts
      - tables equal to the closed runs' (tile 55.9% at placement, top
        registers 610.4 / 649.0 / 692.5 ps at SS, recovered tile SLVT 0.2%,
        RVT 90.7%)
-   * - recovered det_top: recovery, sign-off, scan shift, targets; flat
-       timing on the recovered levels; hand-off views
+   * - recovered det_top: sign-off, scan shift, targets; flat timing on the
+       recovered levels; hand-off views
      - not run
      - 
 
@@ -175,22 +179,22 @@ views for the top at 20:27; the top's synthesis and placement beside the
 tile, its clock stage from 20:27, global route 12 min, detailed route 40 min,
 repair stage 31 min, final database at 22:01; the top's sign-off to 22:46,
 with the tile's sign-off, recovery, recovered views and recovered sign-off
-(done at 21:08) beside the top's layout. The top's recovery started at 22:46.
-From the closed build's stage times, the steps left take about 2.5 hours on
-their own: the top's recovery (about an hour at 4 threads), its sign-off
-(about 40 minutes) with scan shift beside it, then flat timing and the views.
+(done at 21:08) beside the top's layout. The top's recovery took 22 minutes
+from 22:46. From the closed build's stage times, the steps left take about
+an hour on their own: the recovered top's sign-off (about 40 minutes) with
+scan shift beside it, then flat timing and the views. The whole graph is
+about 5 hours long by this run's times.
 
 What is left
 ------------
 
-- The rest of the graph: the top's recovery, ``signoff run
-  signoff/det_top-eco.toml``, scan shift and targets on the recovered top,
+- The rest of the graph: ``signoff run signoff/det_top-eco.toml``, scan shift and targets on the recovered top,
   flat timing on the recovered levels and ``make views``. ``make signoff``
   again in the same clone redoes only what its stamps find changed, but its
   sign-off runs are phony and run again, and the recoveries read the
   sign-off reports, whose run-time figures change; so a resumed run repeats
   the sign-offs and both recoveries (about 3 hours on the critical path).
-  A fresh clean run takes about 5.5 hours by this run's times.
+  A fresh clean run takes about 5 hours by this run's times.
 - Until then, the figures of the README stay those of the closed runs
   (det_tile_signoff_5, det_tile_eco_1, det_top_signoff_5, det_top_eco_1),
   which this run repeats wherever it reached.

@@ -26,7 +26,8 @@ recovery (the top's recovery, det_top_eco_1, at `ee3defe`). Release 1.0, one
 `make signoff` from a clean checkout, is not complete: a clean run at
 `6941948` rebuilt both levels equal to the closed databases and gave
 SIGNOFF PASS for det_tile, det_top and the recovered det_tile, with the own
-scripts passing on the closed levels, but stopped during the top's recovery
+scripts passing on the closed levels; it also recovered the top equal to
+det_top_eco_1, but stopped during the recovered top's sign-off
 (runs/release_1_0.rst).
 
 | target | specification | measured | run |
@@ -103,10 +104,10 @@ Closed:
 Open:
 
 - Release 1.0: the clean run of `make signoff` at `6941948`
-  (runs/release_1_0.rst) repeats every closed database (35 of 35 files
+  (runs/release_1_0.rst) repeats every closed database and both recoveries (40 of 40 files
   equal by scripts/compare_builds.py) and passes det_tile, det_top and
   det_tile-eco sign-off, scan shift, four-state, flat timing and targets on
-  the closed levels. The top's recovery, det_top-eco sign-off, the own
+  the closed levels. The det_top-eco sign-off, the own
   scripts on the recovered top, flat timing on the recovered levels and the
   views have not run from a clean checkout; the tag v1.0 is not set.
 - The buses to the upper tiles still climb the column channels on M5 and
