@@ -1,26 +1,165 @@
 Release 1.0: make signoff from a clean checkout
 ===============================================
 
-``make signoff`` on a fresh clone of commit ``6941948`` with an empty build
-folder, on 15 cores: both levels from RTL to GDS, their sign-off runs
-(``--record``), the project's own scripts, the leakage recovery of both
-levels, the recovered levels' sign-off and own scripts, and the hand-off
-views. The run goes three steps at a time (``RELEASE_JOBS``), every stage at
-its pinned thread count.
+``make signoff`` on a fresh clone of commit ``c45d9c8`` with an empty build
+folder, on 15 cores, from 23:34 to 03:35 UTC (exit status 0): both levels
+from RTL to GDS, their sign-off runs (``--record``), the project's own
+scripts, the leakage recovery of both levels, the recovered levels' sign-off
+and own scripts, and the hand-off views. The run went three steps at a time
+(``RELEASE_JOBS``), every stage at its pinned thread count. The flow of
+``c45d9c8`` is the one of ``6941948``; the commits between them add the
+build comparison script, its test and records.
 
-Status: **not complete**. The run started at 19:18 UTC and had finished
-both levels' layout, both closed sign-offs, the tile's recovery and its
-sign-off, every own script on the closed levels and the top's recovery
-(``make top-eco``, 22:46 to 23:08) when it had to be stopped at 23:30 UTC,
-during the recovered top's sign-off. That sign-off, the own scripts on the
-recovered top, flat timing on the recovered levels and the hand-off views
-have not run from this checkout. The release is not made, and the tag v1.0
-is not set.
+Every sign-off run gives SIGNOFF PASS, every own script passes, and every
+database, netlist, parasitics file, GDS and report compared is equal to the
+one the closed results came from. This run is release 1.0.
 
-A first attempt, and why it was stopped
----------------------------------------
+Verdicts
+--------
 
-The first attempt, on commit ``d5d7753`` (the graph without the fixed
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - result
+     - figures
+   * - ``signoff run signoff/det_tile.toml``
+     - **SIGNOFF PASS**, 26 passed
+     - every figure of report.json equal to det_tile_signoff_5's but the
+       RTL simulation's run time: setup +91.4 ps, hold +8.6 ps
+   * - ``signoff run signoff/det_top.toml``
+     - **SIGNOFF PASS**, 28 passed
+     - every figure equal to det_top_signoff_5's but the RTL simulation's
+       run time: setup +5.8 ps, hold +6.8 ps, 66.3 mW, IR 0.64%, leakage
+       0.852 mW, die 106,770 um2
+   * - ``signoff run signoff/det_tile-eco.toml``
+     - **SIGNOFF PASS**, 27 passed
+     - every figure equal to det_tile_eco_1's but the RTL simulation's run
+       time: leakage 0.0115 mW, hold +11.9 ps
+   * - ``signoff run signoff/det_top-eco.toml``
+     - **SIGNOFF PASS**, 29 passed
+     - every figure equal to det_top_eco_1's but the RTL simulation's run time: setup +5.8 ps, hold +9.2 ps, leakage 0.796 mW (goal 0.80, an estimate), 64.9 mW, 24 frozen items kept
+   * - scan shift, det_tile and recovered det_tile
+     - PASS, 2 chains each
+     -
+   * - scan shift, det_top and recovered det_top
+     - PASS, 17 chains each
+     -
+   * - four-state reset simulation
+     - PASS
+     - no control output unknown after reset
+   * - flat timing, func and shift, closed levels
+     - PASS
+     - func: setup +5.8 ps (+367.4 across a tile pin), hold +6.8 ps (+13.2);
+       shift: setup +4291.4 ps, hold +6.8 ps (+13.2)
+   * - flat timing, func and shift, recovered levels
+     - PASS
+     - func: setup +5.8 ps (+245.0 across a tile pin), hold +9.2 ps (+16.3); shift: setup +4169.0 ps, hold +9.2 ps (+16.3)
+   * - targets, det_tile and det_top
+     - PASS
+     - tile 55.9% at placement, SLVT 23.0%, RVT 58.8%; top registers
+       610.4 / 649.0 / 692.5 ps at SS, every register within 43.5 ps of
+       the mean
+   * - targets, recovered det_tile and det_top
+     - PASS
+     - tile SLVT 0.2%, RVT 90.7%; top SLVT 1.3%, RVT 91.5% , top registers 610.3 / 648.9 / 692.2 ps at SS, every register within 43.3 ps of the mean
+   * - ``make views``
+     - written
+     - 18 views of both levels with MANIFEST.sha256
+
+``--record`` wrote each run's figures to runs/signoff.csv of the clone, and
+the file came out unchanged: every recorded figure equals the one of the
+closed run.
+
+The sign-off runs of the clone report the lock check as not applicable,
+because the clone's folder has no copy of the locked limits beside it to
+compare with. The limits files are the committed ones, and ``signoff lock``
+passes on the project's own checkout (LOCK PASS, 2 locked files).
+
+What the sign-off runs note
+---------------------------
+
+The runs pass with notes that stand as they did in the closed runs. At the
+top, the DRC deck ran on 216 of the die's 1080 windows, and 163,951 markers
+lie in 16 rules that stock blocks break too and are not judged. The RTL
+check of the top compares with scan_en low and scan inputs at zero, and 625
+of 24,330 compare points rest on 20,000 random cycles rather than a proof.
+Mutants 7, 17 and 21 of the top's draw survive, as listed with their tests
+and proofs in tests/cases/README.md.
+
+Against the closed databases
+----------------------------
+
+``python3 scripts/compare_builds.py`` compared 79 files of the clean run's
+build with the build that the closed results came from (every database,
+netlist, SPEF, GDS, view, round and recovery report, target table and flat
+timing summary of both levels, logs aside): 74 of 79 are equal. The five
+others differ as follows, and no figure in them does:
+
+- the repair stage's round reports of det_tile and det_top differ only in
+  the seconds each round took;
+- the top's resolved SDC views (func and shift) hold the same lines, but
+  write_sdc puts the timing derates of the two fakeram cells in the other
+  order;
+- MANIFEST.sha256 follows from those two views and from the dates in the
+  GDS and SPEF views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - files
+     - clean run against closed
+   * - det_tile: synthesis netlist, floorplan, placement, clock tree, global
+       route, detailed route, repair stage, final netlist and database
+     - equal bytes (5_2_eco.odb eb6fc16b63fe, 6_final.odb cfa35fec5a64)
+   * - det_tile views for the top (LEF, Liberty SS, TT, FF)
+     - equal bytes
+   * - det_top: synthesis netlist, placement, clock tree, global route,
+       detailed route, repair stage, final netlist and database
+     - equal bytes (3_place.odb a0348d62f7be, 4_cts.odb 85cddf607360,
+       5_2_eco.odb 66e927b884aa, 6_final.odb 36f2534bda1b)
+   * - det_tile and det_top recovery: database, netlist, recovery report
+     - equal bytes (det_top_eco 6_final.odb 1e759d251853, vt_recover.rpt
+       13,233 swaps, SLVT 1.3%, RVT 91.5%)
+   * - every level's final SPEF and GDS
+     - equal without their dates
+   * - hand-off views: LEF, Liberty, netlists, tile SDC
+     - equal bytes
+   * - hand-off views: the top's SDC of func and shift
+     - the same lines, two derate lines in another order
+
+The top's global and detailed route databases of this run equal the closed
+ones in bytes. In the stopped run below they were equal only as DEF, and the
+cause of that byte difference was not found.
+
+Times
+-----
+
+From the databases' times (UTC): the tile's final database at 00:15 and its
+views for the top at 00:16; the top's placement at 23:44, its clock stage
+after the tile's views to 00:25, global route 11 min, detailed route 41 min,
+repair stage 32 min, final database at 01:52. The tile's sign-off (to
+00:25), recovery (to 00:38) and recovered sign-off (to 01:00) ran beside the
+top's layout. The top's sign-off took 27 minutes (to 02:19), its recovery
+39 minutes (to 02:57) and the recovered top's sign-off 28 minutes (to
+03:26), with the views (written by 03:02) and scan shift on the recovered
+top beside it. Flat timing on the recovered levels ended the run at 03:35.
+The whole graph took 4 hours and 1 minute.
+
+Earlier attempts
+----------------
+
+Two earlier runs of ``make signoff`` from clean clones did not finish.
+
+The run at ``6941948`` was stopped at the end of its session, during the
+recovered top's sign-off, after 4 hours and 10 minutes. Up to there it gave
+the same results as this run: 40 of 40 compared files equal to the closed
+build (the top's route databases as DEF), SIGNOFF PASS for det_tile, det_top
+and det_tile-eco with every figure equal but the RTL simulation's run time,
+the own scripts passing on the closed levels, and the top's recovery equal
+to det_top_eco_1.
+
+The first run, on commit ``d5d7753`` (the graph without the fixed
 environment), was stopped during the top's detailed route. Its top placement
 differed from the closed top's in two flops only,
 ``u_output.gearbox.store_entry[0].data[3]`` (S against FS) and
@@ -41,7 +180,7 @@ was then run by hand on the closed top's floorplan, from another folder:
    * - closed build (make, stage by stage)
      - a0348d62f7be
      - 401551.1
-   * - first release attempt (make -j3 inside make)
+   * - first run (make -j3 inside make)
      - 9638b77866f1
      - 401551.2
    * - by hand, plain shell
@@ -65,136 +204,5 @@ environment's size moves. Every OpenROAD stage now runs through
 flow/common/fixed_env.sh (commit ``6941948``), which passes only the search
 path, home, temporary folder, kit location and the flow's own variables. The
 top's clock stage run through the first version on the closed placement gave
-the closed 4_cts.odb bit for bit (85cddf607360), and the clean run below,
-through the committed script, repeats every closed database.
-
-Stage by stage against the closed databases
--------------------------------------------
-
-Each database of the clean run against the one the closed results came
-from. Where the binary database differs, both were written out as DEF and
-compared; the logs are compared without their run times.
-
-.. list-table::
-   :header-rows: 1
-
-   * - stage
-     - clean run against closed
-   * - det_tile: synthesis, floorplan, placement, clock tree, global route,
-       detailed route, repair stage, final netlist and database
-     - equal bytes (5_2_eco.odb eb6fc16b63fe, 6_final.odb cfa35fec5a64)
-   * - det_tile: final SPEF and GDS
-     - equal without their dates
-   * - det_tile views for the top (LEF, Liberty SS, TT, FF) and the early
-       view
-     - equal bytes
-   * - det_top: synthesis, floorplan, placement, clock tree
-     - equal bytes (3_place.odb a0348d62f7be, 4_cts.odb 85cddf607360)
-   * - det_top: global route, detailed route, repair stage, final
-     - equal as DEF; final netlist equal bytes; SPEF and GDS equal without
-       their dates
-   * - det_top repair stage, round report
-     - the same lines: round 0 setup -56.1 ps, hold -19.5 ps, 7 slew pins;
-       round 1 with 6 skew buffers, 10 setup swaps, 361 delay cells; setup
-       +5.8 ps, hold +6.8 ps, no marker; clean after round 1
-   * - det_tile leakage recovery: database, netlist, views
-     - equal bytes (6_final.odb b3d33767e13a); SPEF and GDS equal without
-       their dates
-   * - det_top leakage recovery: database, netlist, recovery report
-     - database equal as DEF, netlist and vt_recover.rpt equal bytes (13,233
-       swaps, SLVT 1.3%, RVT 91.5%), SPEF and GDS equal without their dates
-
-``python3 scripts/compare_builds.py`` on 40 files of the clean run's build
-against the closed build: 40 of 40 equal.
-
-The global and detailed route databases differ in bytes that DEF does not
-show, while their DEF (placement, every wire and via), logs and reports are
-equal. SPEF and GDS carry their date and are compared by their content.
-
-Sign-off and own scripts
-------------------------
-
-.. list-table::
-   :header-rows: 1
-
-   * - step
-     - result
-     - figures against the closed run
-   * - ``signoff run signoff/det_tile.toml``
-     - **SIGNOFF PASS**, 26 passed
-     - all 92 figures of report.json equal to det_tile_signoff_5's but the
-       RTL simulation's run time
-   * - ``signoff run signoff/det_top.toml``
-     - **SIGNOFF PASS**, 28 passed
-     - all 100 figures equal to det_top_signoff_5's but the RTL simulation's
-       run time: setup +5.8 ps, hold +6.8 ps, 66.3 mW, IR 0.64%,
-       leakage 0.852 mW, die 106,770 um2
-   * - ``signoff run signoff/det_tile-eco.toml``
-     - **SIGNOFF PASS**, 27 passed
-     - all 97 figures equal to det_tile_eco_1's but the RTL simulation's run
-       time
-   * - ``signoff run signoff/det_top-eco.toml``
-     - not run
-     - 
-   * - scan shift, det_tile and recovered det_tile
-     - PASS, 2 chains each
-     - 
-   * - scan shift, det_top
-     - PASS, 17 chains (766 s)
-     - 
-   * - four-state reset simulation
-     - PASS
-     - 3053 det_clk and 359 ring_clk edges, no unknown control output
-   * - flat timing, func and shift
-     - PASS
-     - func: setup +5.8 ps (+367.4 across a tile pin), hold +6.8 ps (+13.2);
-       shift: setup +4291.4 ps, hold +6.8 ps (+13.2); summary equal to the
-       closed run's
-   * - targets, det_tile, det_top, recovered det_tile
-     - PASS
-     - tables equal to the closed runs' (tile 55.9% at placement, top
-       registers 610.4 / 649.0 / 692.5 ps at SS, recovered tile SLVT 0.2%,
-       RVT 90.7%)
-   * - recovered det_top: sign-off, scan shift, targets; flat timing on the
-       recovered levels; hand-off views
-     - not run
-     - 
-
-``--record`` wrote each run's figures to runs/signoff.csv of the clone, and
-the file came out unchanged: every recorded figure equals the one of the
-closed run. Of the report.json figures (92 of det_tile, 97 of det_tile-eco),
-only the RTL simulation's run time differs.
-
-The sign-off runs of the clone report the lock check as not applicable: the
-clone's folder has no copy of the locked limits beside it to compare with.
-The limits files are the committed ones, and ``signoff lock`` passes on the
-project's own checkout (LOCK PASS, 2 locked files).
-
-Times
------
-
-From the stamps and outputs of the clean run (UTC): the tile from 19:18 to
-its final database at 20:20 (detailed route 28 min, repair stage 23 min), its
-views for the top at 20:27; the top's synthesis and placement beside the
-tile, its clock stage from 20:27, global route 12 min, detailed route 40 min,
-repair stage 31 min, final database at 22:01; the top's sign-off to 22:46,
-with the tile's sign-off, recovery, recovered views and recovered sign-off
-(done at 21:08) beside the top's layout. The top's recovery took 22 minutes
-from 22:46. From the closed build's stage times, the steps left take about
-an hour on their own: the recovered top's sign-off (about 40 minutes) with
-scan shift beside it, then flat timing and the views. The whole graph is
-about 5 hours long by this run's times.
-
-What is left
-------------
-
-- The rest of the graph: ``signoff run signoff/det_top-eco.toml``, scan shift and targets on the recovered top,
-  flat timing on the recovered levels and ``make views``. ``make signoff``
-  again in the same clone redoes only what its stamps find changed, but its
-  sign-off runs are phony and run again, and the recoveries read the
-  sign-off reports, whose run-time figures change; so a resumed run repeats
-  the sign-offs and both recoveries (about 3 hours on the critical path).
-  A fresh clean run takes about 5 hours by this run's times.
-- Until then, the figures of the README stay those of the closed runs
-  (det_tile_signoff_5, det_tile_eco_1, det_top_signoff_5, det_top_eco_1),
-  which this run repeats wherever it reached.
+the closed 4_cts.odb bit for bit (85cddf607360), and the clean runs above,
+through the committed script, repeat every closed database.

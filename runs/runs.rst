@@ -274,7 +274,7 @@ are ideal, so hold figures there are only a sanity check.
      - 0
      - 6,407.0 cells in 105,293.0
    * - `release_1_0 <release_1_0.rst>`_
-     - make signoff from a clean checkout at 6941948, not complete: both levels' layout equal to the closed databases, det_tile, det_top and det_tile-eco SIGNOFF PASS, own scripts pass on the closed levels; the top's recovery and after not run
+     - make signoff from a clean checkout at c45d9c8, 4 h 1 min: both levels and both recoveries equal to the closed databases, SIGNOFF PASS for det_tile, det_top, det_tile-eco and det_top-eco, every own script passes, hand-off views written
      - +5.8
      - 0
      - +6.8

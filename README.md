@@ -22,13 +22,13 @@ for bit). The top's figures come from its seventh pass (det_top_route_7,
 flow at `6f25aa5`) and its sign-off det_top_signoff_5, unless another run is
 named. The fakeram views are typical only, so every figure that rests on
 them is an estimate. Both levels are signed off, before and after leakage
-recovery (the top's recovery, det_top_eco_1, at `ee3defe`). Release 1.0, one
-`make signoff` from a clean checkout, is not complete: a clean run at
-`6941948` rebuilt both levels equal to the closed databases and gave
-SIGNOFF PASS for det_tile, det_top and the recovered det_tile, with the own
-scripts passing on the closed levels; it also recovered the top equal to
-det_top_eco_1, but stopped during the recovered top's sign-off
-(runs/release_1_0.rst).
+recovery (the top's recovery, det_top_eco_1, at `ee3defe`). Release 1.0 is
+one `make signoff` from a clean checkout of `c45d9c8` (runs/release_1_0.rst,
+tag v1.0): it rebuilt both levels and both recoveries equal to the closed
+databases, gave SIGNOFF PASS for det_tile, det_top, det_tile-eco and
+det_top-eco with every sign-off figure equal to the runs named here (the
+RTL simulation's run time aside), and every own script passed with the
+figures in this table.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -49,9 +49,9 @@ det_top_eco_1, but stopped during the recovered top's sign-off
 | leakage at TT after recovery | tile at most 0.015 mW, top at most 0.80 mW (planned, typical-only SRAMs) | tile 0.0115 mW (0.109 mW before, det_tile_signoff_4's layout); top 0.796 mW by sign-off (0.852 mW before), which rests mostly on the SRAMs' typical-only views and is an estimate | det_tile_eco_1, det_top_eco_1 |
 | mutants | 26 of 30, 14 of 20 | 27 of 30, 20 of 20 (top draw); 30 of 30, 19 of 20 (tile draw, with the tile testbench) | det_top_signoff_3, det_tile_signoff_5 |
 | coverage | 90% lines and branches | 99.28% lines, 99.22% branches | det_top_signoff_3 |
-| scan shift, every chain | passes | tile 2 of 2 chains (recovered 2 of 2); top 17 of 17 chains (recovered 17 of 17) | det_tile_signoff_5, det_tile_eco_1, det_top_signoff_5, det_top_eco_1 |
-| four-state reset | no control output unknown after reset | passes | rtl_freeze |
-| sign-off | SIGNOFF PASS at both levels | det_tile SIGNOFF PASS, recovered det_tile-eco SIGNOFF PASS; det_top SIGNOFF PASS (29 checks), recovered det_top-eco SIGNOFF PASS (30 checks, 24 frozen items kept) | det_tile_signoff_5, det_tile_eco_1, det_top_signoff_5, det_top_eco_1 |
+| scan shift, every chain | passes | tile 2 of 2 chains (recovered 2 of 2); top 17 of 17 chains (recovered 17 of 17) | det_tile_signoff_5, det_tile_eco_1, det_top_signoff_5, det_top_eco_1, release_1_0 |
+| four-state reset | no control output unknown after reset | passes | rtl_freeze, release_1_0 |
+| sign-off | SIGNOFF PASS at both levels | det_tile SIGNOFF PASS, recovered det_tile-eco SIGNOFF PASS; det_top SIGNOFF PASS (29 checks), recovered det_top-eco SIGNOFF PASS (30 checks, 24 frozen items kept) | det_tile_signoff_5, det_tile_eco_1, det_top_signoff_5, det_top_eco_1, release_1_0 |
 
 ## What is closed and what is open
 
@@ -100,16 +100,15 @@ Closed:
 - `make views` writes every hand-off view of both levels from the recovered
   databases (build/views, with MANIFEST.sha256), and the integration notes'
   pin order table is generated from the placed floorplan.
+- Release 1.0 (runs/release_1_0.rst): one `make signoff` from a clean
+  checkout, 4 hours on 15 cores, with SIGNOFF PASS at both levels before and
+  after recovery and every own script passing. Of 79 compared files, 74 are
+  equal to the closed build's by scripts/compare_builds.py; the other five
+  differ only in run times and in the order of two lines of the top's
+  resolved SDC views.
 
 Open:
 
-- Release 1.0: the clean run of `make signoff` at `6941948`
-  (runs/release_1_0.rst) repeats every closed database and both recoveries (40 of 40 files
-  equal by scripts/compare_builds.py) and passes det_tile, det_top and
-  det_tile-eco sign-off, scan shift, four-state, flat timing and targets on
-  the closed levels. The det_top-eco sign-off, the own
-  scripts on the recovered top, flat timing on the recovered levels and the
-  views have not run from a clean checkout; the tag v1.0 is not set.
 - The buses to the upper tiles still climb the column channels on M5 and
   M6. Resistance-aware layer assignment left M7 at 3.16% of its tracks.
 - The feeder of an upper tile keeps logic in the band and in the channel
@@ -165,8 +164,8 @@ integration notes). It runs these as one graph, `RELEASE_JOBS` (3) steps at
 a time with `-k`: the tile's sign-off, recovery and checks run beside the
 top's layout, and each step waits for the files and sign-off folders it
 reads. The longest chain (tile layout, top layout, top sign-off, top
-recovery, its sign-off, flat timing on the recovered levels, views) is
-about seven hours on 15 cores by the stage times of the closed build. Stages are
+recovery, its sign-off, flat timing on the recovered levels) took 4 hours
+on 15 cores in the release run. Stages are
 redone when the content of their inputs changes, not their dates. After
 detailed routing, each level passes a repair stage (`make tile-route-eco`,
 `make top-route-eco`) that extracts the routed database, mends slew, setup
