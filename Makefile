@@ -13,7 +13,9 @@ export PDK_ROOT ?= /opt/pdk
 
 STAMP := flow/common/stamp.sh
 OPENROAD := $(CURDIR)/flow/common/fixed_env.sh openroad -no_init -exit
-OPENROAD_VERSION := $(shell openroad -version 2>/dev/null)
+# Every OpenROAD stage's stamp holds the tool's version and the environment
+# script that runs it, since the environment can move a stage's result
+OPENROAD_VERSION := $(shell openroad -version 2>/dev/null) env $(shell sha256sum flow/common/fixed_env.sh | cut -c1-16)
 YOSYS_VERSION := $(shell yosys -V 2>/dev/null)
 KLAYOUT_VERSION := $(shell klayout -v 2>/dev/null)
 COMMON := flow/common/platform.tcl flow/common/checks.tcl flow/common/scan.tcl

@@ -560,6 +560,9 @@ proc eco_mend_skew {setup_corner setup_margin buffer reserve ceiling spread} {
 # ROUTING
 # An ECO route can stop on a pin without an access point (DRT-1231), also on
 # a net that was not changed. Its wires are removed and the route is run again.
+# The router may also only warn of such pins and finish with markers around
+# them, so the pins that it names are returned to the caller, which mends
+# the markers (eco_mend_markers).
 proc eco_route {prefix round options} {
     set block [ord::get_db_block]
     foreach attempt {1 2 3 4} {
@@ -568,16 +571,22 @@ proc eco_route {prefix round options} {
             detailed_route -output_drc ${prefix}_drc_$round.rpt -verbose 1 {*}$options
         } message]
         set text [utl::teeStringEnd]
-        if {!$failed} {
-            return
+        set pins {}
+        foreach {line name} [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} $text] {
+            lappend pins $name
         }
-        set pins [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} $text]
+        set pins [lsort -unique $pins]
+        if {!$failed} {
+            return $pins
+        }
         if {![llength $pins]} {
             error "detailed route failed: $message"
         }
-        foreach {line name} $pins {
-            set iterm [$block findITerm $name]
-            set net [expr {$iterm ne "NULL" ? [$iterm getNet] : [[$block findBTerm $name] getNet]}]
+        foreach name $pins {
+            set net [eco_pin_net $name]
+            if {$net eq "NULL"} {
+                error "detailed route names pin $name without access point, which has no net"
+            }
             puts "pin $name has no access point, rerouting [$net getName]"
             if {[$net getWire] ne "NULL"} {
                 odb::dbWire_destroy [$net getWire]
@@ -585,6 +594,95 @@ proc eco_route {prefix round options} {
         }
     }
     error "detailed route still finds pins without access points after $attempt attempts"
+}
+
+# The net of an instance pin or a port named as the router names them
+proc eco_pin_net {name} {
+    set block [ord::get_db_block]
+    set iterm [$block findITerm $name]
+    if {$iterm ne "NULL"} {
+        return [$iterm getNet]
+    }
+    set bterm [$block findBTerm $name]
+    if {$bterm ne "NULL"} {
+        return [$bterm getNet]
+    }
+    return NULL
+}
+
+# The signal nets that the router's marker report names as a source. A
+# marker between a signal net and a supply rail names both; the rail stays.
+proc eco_marker_nets {report} {
+    if {![file exists $report]} {
+        error "the marker report $report is missing"
+    }
+    set block [ord::get_db_block]
+    set names {}
+    set markers 0
+    set channel [open $report]
+    while {[gets $channel line] >= 0} {
+        if {[string match "violation type:*" $line]} {
+            incr markers
+        } elseif {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+            foreach source $sources {
+                if {[regexp {^net:(.+)$} $source -> name]} {
+                    lappend names $name
+                }
+            }
+        }
+    }
+    close $channel
+    set nets {}
+    foreach name [lsort -unique $names] {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            error "the marker report names net $name, which the block does not have"
+        }
+        if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
+        lappend nets $net
+    }
+    return [list $markers $nets]
+}
+
+# Markers left by a round's route are mended, not only reported: the signal
+# nets at each marker and the nets of the pins that the router found without
+# an access point lose their wires and are routed again, up to `passes` times.
+# On an equivalent placement of det_top, round 1's route warned of pins
+# without access point on nets that the round had not touched and left
+# 1,064 markers around them. Returns the markers left.
+proc eco_mend_markers {prefix round options access_pins passes channel} {
+    set markers [detailed_route_num_drvs]
+    for {set pass 1} {$markers > 0 && $pass <= $passes} {incr pass} {
+        lassign [eco_marker_nets ${prefix}_drc_$round.rpt] reported nets
+        if {$reported != $markers} {
+            error "round $round: the router counts $markers markers and its report lists $reported"
+        }
+        foreach name $access_pins {
+            set net [eco_pin_net $name]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                lappend nets $net
+            }
+        }
+        set nets [lsort -unique $nets]
+        if {![llength $nets]} {
+            puts $channel "round $round marker_pass $pass markers $markers on supply nets only"
+            break
+        }
+        set cleared 0
+        foreach net $nets {
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+                incr cleared
+            }
+        }
+        file rename -force ${prefix}_drc_$round.rpt ${prefix}_drc_${round}_before_pass_$pass.rpt
+        set access_pins [eco_route $prefix $round $options]
+        set left [detailed_route_num_drvs]
+        puts $channel "round $round marker_pass $pass markers $markers nets_rerouted $cleared access_pins [llength $access_pins] markers_left $left"
+        flush $channel
+        set markers $left
+    }
+    return $markers
 }
 
 # OPEN NETS
@@ -633,7 +731,7 @@ proc eco_record {channel round figures added resized markers seconds} {
 proc repair_routed {prefix args} {
     sta::parse_key_args "repair_routed" args \
         keys {-corners -setup_corner -hold_corner -setup_margin -hold_margin -rounds -hold_buffer -slew_buffer
-            -route_options -skew_buffer -skew_reserve -skew_ceiling -skew_spread} flags {-hold_on_extracted}
+            -route_options -skew_buffer -skew_reserve -skew_ceiling -skew_spread -marker_passes} flags {-hold_on_extracted}
     sta::check_argc_eq0 "repair_routed" $args
     foreach key {-corners -setup_corner -hold_corner -setup_margin -hold_margin -rounds -hold_buffer -slew_buffer} {
         if {![info exists keys($key)]} {
@@ -641,6 +739,7 @@ proc repair_routed {prefix args} {
         }
     }
     set route_options [expr {[info exists keys(-route_options)] ? $keys(-route_options) : {}}]
+    set marker_passes [expr {[info exists keys(-marker_passes)] ? $keys(-marker_passes) : 3}]
     set setup_margin $keys(-setup_margin)
     set hold_margin $keys(-hold_margin)
 
@@ -730,8 +829,11 @@ proc repair_routed {prefix args} {
             }
         }
         puts "round $round: $added cells added, $resized resized, [llength $changed] nets changed, $cleared routed nets cleared"
-        eco_route $prefix $round $route_options
-        set markers [detailed_route_num_drvs]
+        set access_pins [eco_route $prefix $round $route_options]
+        if {[llength $access_pins]} {
+            puts $channel "round $round access_pins [llength $access_pins]: [lrange $access_pins 0 9]"
+        }
+        set markers [eco_mend_markers $prefix $round $route_options $access_pins $marker_passes $channel]
         set open [eco_open_nets]
         if {[llength $open]} {
             puts $channel "round $round open_nets [llength $open]: [lrange $open 0 9]"
