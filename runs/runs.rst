@@ -281,3 +281,19 @@ are ideal, so hold figures there are only a sanity check.
      - 0
      - 0
      - 6,407.0 cells in 105,293.0
+   * - `det_top_place_env <det_top_place_env.rst>`_
+     - placement stage on one floorplan under changed HOME, PATH and folder: HOME or PATH alone gave other databases, the folder did not; through the new fixed environment both callers give release 1.0's placement
+     -
+     -
+     -
+     -
+     - not routed
+     -
+   * - `det_top_place_fence_1 <det_top_place_fence_1.rst>`_
+     - placement with each column's feeders fenced in the band: as regions global placement diverged; moved after it, legalization left 1,317 cells outside the region rules and the wire length grew from 406,075 to 767,694 um; not used
+     -
+     -
+     -
+     -
+     - not routed
+     -

@@ -10,7 +10,7 @@
 # databases under three environments that differed only in HOME
 # (/root against /tmp/h_empty_long_name_home) or only in PATH (a user's
 # search path against /usr/local/bin:/usr/bin:/bin), and one database from
-# two checkouts whose paths differ in length (runs/release_1_0_1.rst). So
+# two checkouts whose paths differ in length (runs/det_top_place_env.rst). So
 # the tool gets a home, a temporary folder and a search path of its own,
 # equal for every caller on a machine. The search path holds the system's
 # folders and, where the tool lies elsewhere, the tool's folder. Only the

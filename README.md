@@ -23,8 +23,8 @@ flow at `6f25aa5`) and its sign-off det_top_signoff_5, unless another run is
 named. The fakeram views are typical only, so every figure that rests on
 them is an estimate. Both levels are signed off, before and after leakage
 recovery (the top's recovery, det_top_eco_1, at `ee3defe`). Release 1.0 is
-one `make signoff` from a clean checkout of `c45d9c8` (runs/release_1_0.rst,
-tag v1.0): it rebuilt both levels and both recoveries equal to the closed
+one `make signoff` from a clean checkout of `c45d9c8`, recorded at `b0aff1b`
+(runs/release_1_0.rst): it rebuilt both levels and both recoveries equal to the closed
 databases, gave SIGNOFF PASS for det_tile, det_top, det_tile-eco and
 det_top-eco with every sign-off figure equal to the runs named here (the
 RTL simulation's run time aside), and every own script passed with the
@@ -114,6 +114,19 @@ Open:
 - The feeder of an upper tile keeps logic in the band and in the channel
   between the tile rows, and its worst path crosses between them more than
   once. The repair stage closes it by clocking the store registers later.
+  A first trial of fences in the band under each column did not give a legal
+  placement (runs/det_top_place_fence_1.rst); the flow is unchanged.
+- The top's setup margin at sign-off is +5.8 ps, resting on six register
+  groups clocked later; the aim of about +20 ps with no useful skew after
+  detailed route is not reached.
+- Release 1.0 rebuilt from a clean checkout in another folder, with a new
+  empty home folder, repeated det_tile but gave the top another placement,
+  and the top's repair stage then stopped on 1,064 router markers. The
+  cause, the caller's HOME and PATH reaching OpenROAD, is fixed
+  (runs/det_top_place_env.rst), and the repair stage now mends markers that
+  its route leaves (MEND_RESULT). A complete `make signoff` from a clean
+  checkout after these changes has not run: the release named by its commit
+  is still release 1.0 (`c45d9c8`, recorded at `b0aff1b`).
 - The repair stage chooses a repeater's site by Manhattan distance, not by
   distance along the wire, and judges a setup swap on the wires before the
   swapped cell is rerouted (runs/det_top_route_6.rst).
@@ -122,6 +135,16 @@ Open:
   to allow (Integration Notes, SRAM macros).
 - Mutants that survive (three of the top's draw, one of the tile's) are
   listed with their arguments in tests/cases/README.md.
+
+Not checked by sign-off, as its notes on the top say (det_top_signoff_5,
+release_1_0):
+
+- The top's DRC deck runs on 216 of the die's 1080 windows, not on the
+  whole die. 163,951 markers in 16 rules that stock blocks break too are not
+  judged.
+- The top's RTL check compares with scan_en low and the scan inputs at zero,
+  and 625 of its 24,330 compare points rest on 20,000 random cycles, not on
+  a proof.
 
 signoff/pending lists every miss that sign-off or the project's scripts
 still find on a level's database with its figure; it is empty now.
@@ -171,18 +194,25 @@ detailed routing, each level passes a repair stage (`make tile-route-eco`,
 `make top-route-eco`) that extracts the routed database, mends slew, setup
 and (at the top) hold on the extracted wires, clocks a register that misses
 setup later where its own paths have room (at the top), repairs at SS and FF and
-routes its changes, round by round until nothing fails. `make pin-table`
+routes its changes, round by round until nothing fails. Where a round's
+route leaves markers, or names pins without an access point, the nets at
+those markers and pins lose their wires and are routed again, up to three
+times a round, before markers stop the stage. `make pin-table`
 writes the top's pin order for the integration notes from the placed
 floorplan (`make test-pin-table` shows it failing on a pin off the edges). `make top-unit-sizes` counts the top's cells by
 unit. Detailed routing runs at 12 threads
 (`ROUTE_THREADS`, `TOP_ROUTE_THREADS`), the recovery and view stages at 4
 (`ECO_THREADS`) and the other stages at 6. Every OpenROAD stage runs through
-flow/common/fixed_env.sh, which passes the tool only the search path, home,
-temporary folder, kit location and the flow's own variables: some of
-OpenROAD's choices between equal candidates follow heap addresses, which the
-environment moves, and the top's placement gave a different database under
-`make -j3` until the environment was fixed. Results repeat exactly at the
-pinned thread counts; written SPEF and GDS differ only in their date.
+flow/common/fixed_env.sh, which gives the tool a search path, home folder and
+temporary folder of its own, equal for every caller on a machine, and passes
+only the kit's location and the flow's own variables: some of OpenROAD's
+choices between equal candidates follow heap addresses, which the
+environment's strings move. The top's placement gave another database under
+`make -j3`, under another HOME and under another PATH, but not from a
+checkout at another path (runs/det_top_place_env.rst). Results repeat
+exactly at the pinned thread counts; written SPEF and GDS differ only in
+their date. A complete second clean build in another folder with another
+home folder has not been compared yet.
 
 The top's detailed route stops after eight passes. Router markers at the
 turned fakeram pins are counted apart, and any other marker stops the stage
