@@ -297,3 +297,11 @@ are ideal, so hold figures there are only a sanity check.
      -
      - not routed
      -
+   * - `det_top_route_mend <det_top_route_mend.rst>`_
+     - the repair stage with marker mending on the failed rebuild's top placement: clock tree, global route and round 1's repair equal the failed run's; its route stopped on a pin without access point and was routed again; outcome not shown
+     - +0.8 (round 1, before route)
+     -
+     - +10.0
+     -
+     - not ended
+     -

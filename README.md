@@ -124,7 +124,9 @@ Open:
   and the top's repair stage then stopped on 1,064 router markers. The
   cause, the caller's HOME and PATH reaching OpenROAD, is fixed
   (runs/det_top_place_env.rst), and the repair stage now mends markers that
-  its route leaves (MEND_RESULT). A complete `make signoff` from a clean
+  its route leaves; on that placement it repeats the failed stage up to
+  round 1's route, and whether the mending then clears the markers is not
+  shown yet (runs/det_top_route_mend.rst). A complete `make signoff` from a clean
   checkout after these changes has not run: the release named by its commit
   is still release 1.0 (`c45d9c8`, recorded at `b0aff1b`).
 - The repair stage chooses a repeater's site by Manhattan distance, not by
