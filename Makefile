@@ -86,10 +86,10 @@ $(TILE)/5_route.odb: $(TILE)/5_route.stamp
 # round, so it takes the routing thread count
 $(TILE)/5_2_eco.stamp: $(TILE)/5_route.odb FORCE
 	@$(STAMP) $@ $< flow/det_tile/setup.tcl flow/det_tile/eco.tcl flow/common/route_eco.tcl \
-		constraints/det_tile.func.sdc $(COMMON) -- "$(OPENROAD_VERSION)" $(ROUTE_THREADS)
+		flow/common/eco_stage.sh constraints/det_tile.func.sdc $(COMMON) -- "$(OPENROAD_VERSION)" $(ROUTE_THREADS)
 
 $(TILE)/5_2_eco.odb: $(TILE)/5_2_eco.stamp
-	THREADS=$(ROUTE_THREADS) $(OPENROAD) -log $(TILE)/5_2_eco.log flow/det_tile/eco.tcl > /dev/null
+	THREADS=$(ROUTE_THREADS) flow/common/eco_stage.sh $(TILE)/5_2_eco flow/det_tile/eco.tcl $(OPENROAD)
 
 # Fill, the final database, netlist and parasitics, and the GDS with the cells
 # kept as instances

@@ -559,41 +559,79 @@ proc eco_mend_skew {setup_corner setup_margin buffer reserve ceiling spread} {
 
 # ROUTING
 # An ECO route can stop on a pin without an access point (DRT-1231), also on
-# a net that was not changed. Its wires are removed and the route is run again.
-# The router may also only warn of such pins and finish with markers around
-# them, so the pins that it names are returned to the caller, which mends
-# the markers (eco_mend_markers).
+# a net that was not changed. The router keeps its own copy of the design from
+# one call to the next in a session: after such a stop on an equivalent
+# placement of det_top, the next call in the same session began with the
+# stopped pass's 736 markers, stopped again on another untouched pin, and a
+# third call held at 1,064 markers for 62 passes (runs/det_top_route_mend.rst).
+# So a stopped route is not run again here: the round ends in
+# eco_request_reroute, which routes every net again in a new session. The
+# router may also only warn of such pins and finish with markers around
+# them, so the pins that it names are returned with the outcome, routed or
+# stopped, and the caller mends the markers (eco_mend_markers).
 proc eco_route {prefix round options} {
-    set block [ord::get_db_block]
-    foreach attempt {1 2 3 4} {
-        utl::teeStringBegin
-        set failed [catch {
-            detailed_route -output_drc ${prefix}_drc_$round.rpt -verbose 1 {*}$options
-        } message]
-        set text [utl::teeStringEnd]
-        set pins {}
-        foreach {line name} [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} $text] {
-            lappend pins $name
-        }
-        set pins [lsort -unique $pins]
-        if {!$failed} {
-            return $pins
-        }
-        if {![llength $pins]} {
-            error "detailed route failed: $message"
-        }
-        foreach name $pins {
-            set net [eco_pin_net $name]
-            if {$net eq "NULL"} {
-                error "detailed route names pin $name without access point, which has no net"
-            }
-            puts "pin $name has no access point, rerouting [$net getName]"
-            if {[$net getWire] ne "NULL"} {
-                odb::dbWire_destroy [$net getWire]
-            }
+    utl::teeStringBegin
+    set failed [catch {
+        detailed_route -output_drc ${prefix}_drc_$round.rpt -verbose 1 {*}$options
+    } message]
+    set text [utl::teeStringEnd]
+    set pins {}
+    foreach {line name} [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} $text] {
+        lappend pins $name
+    }
+    set pins [lsort -unique $pins]
+    if {!$failed} {
+        return [list routed $pins]
+    }
+    if {![llength $pins]} {
+        error "detailed route failed: $message"
+    }
+    return [list stopped $pins]
+}
+
+# REROUTE IN A NEW SESSION
+# Where the round's route stops, or leaves markers that its passes do not
+# clear, every signal net loses its wires and keeps its global-route guides,
+# and the database and the round's state are written for a new session of the
+# same script, which the stage's driver (flow/common/eco_stage.sh) starts on
+# exit status 75. That session reads the router's design afresh and routes
+# every net from its guides, as the stage before this one did.
+proc eco_request_reroute {prefix round added resized start channel reason} {
+    set cleared 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr cleared
         }
     }
-    error "detailed route still finds pins without access points after $attempt attempts"
+    puts $channel "round $round reroute: $reason; $cleared nets lose their wires, keep their guides and are routed again in a new session"
+    close $channel
+    write_db ${prefix}_reroute.odb
+    set state [open ${prefix}_resume.tcl w]
+    puts $state "# Written by the repair stage (flow/common/route_eco.tcl) for the session that resumes round $round"
+    puts $state [list set eco_resume [dict create round $round added $added resized $resized start $start]]
+    close $state
+    puts "round $round: $reason, rerouting every net in a new session"
+    exit 75
+}
+
+# The resumed session's route of every net. The stage before this one cleared
+# every marker within eight passes on two placements of det_top; the cap
+# leaves room beyond that and ends a route that no longer converges.
+proc eco_reroute {prefix round iterations channel} {
+    set begin [clock seconds]
+    if {[catch {
+        detailed_route -output_drc ${prefix}_drc_$round.rpt -verbose 1 -droute_end_iter $iterations
+    } message]} {
+        puts $channel "round $round reroute stopped: $message"
+        close $channel
+        error "round $round: the route of every net stopped: $message"
+    }
+    set markers [detailed_route_num_drvs]
+    puts $channel "round $round reroute markers $markers seconds [expr {[clock seconds] - $begin}]"
+    flush $channel
+    return $markers
 }
 
 # The net of an instance pin or a port named as the router names them
@@ -649,7 +687,8 @@ proc eco_marker_nets {report} {
 # an access point lose their wires and are routed again, up to `passes` times.
 # On an equivalent placement of det_top, round 1's route warned of pins
 # without access point on nets that the round had not touched and left
-# 1,064 markers around them. Returns the markers left.
+# 1,064 markers around them. Returns the markers left, or -1 where a pass's
+# route stopped.
 proc eco_mend_markers {prefix round options access_pins passes channel} {
     set markers [detailed_route_num_drvs]
     for {set pass 1} {$markers > 0 && $pass <= $passes} {incr pass} {
@@ -676,7 +715,12 @@ proc eco_mend_markers {prefix round options access_pins passes channel} {
             }
         }
         file rename -force ${prefix}_drc_$round.rpt ${prefix}_drc_${round}_before_pass_$pass.rpt
-        set access_pins [eco_route $prefix $round $options]
+        lassign [eco_route $prefix $round $options] status access_pins
+        if {$status eq "stopped"} {
+            puts $channel "round $round marker_pass $pass markers $markers nets_rerouted $cleared stopped on [llength $access_pins] pins without access point"
+            flush $channel
+            return -1
+        }
         set left [detailed_route_num_drvs]
         puts $channel "round $round marker_pass $pass markers $markers nets_rerouted $cleared access_pins [llength $access_pins] markers_left $left"
         flush $channel
@@ -716,6 +760,24 @@ proc eco_unguided_nets {nets} {
     return $unguided
 }
 
+# A round's route must leave every signal net with two or more pins wired and
+# no marker
+proc eco_check_routed {prefix round markers channel} {
+    set open [eco_open_nets]
+    if {[llength $open]} {
+        puts $channel "round $round open_nets [llength $open]: [lrange $open 0 9]"
+        close $channel
+        write_db ${prefix}_failed.odb
+        error "round $round: detailed route left [llength $open] nets without a wire, first [lindex $open 0]"
+    }
+    if {$markers > 0} {
+        puts $channel "round $round markers $markers"
+        close $channel
+        write_db ${prefix}_failed.odb
+        error "round $round: detailed route left $markers violations"
+    }
+}
+
 # ROUNDS
 proc eco_record {channel round figures added resized markers seconds} {
     set line [format "round %d setup_ps %.1f hold_ps %.1f slew_pins %d cap_pins %d added %d resized %d markers %s seconds %d" \
@@ -731,7 +793,8 @@ proc eco_record {channel round figures added resized markers seconds} {
 proc repair_routed {prefix args} {
     sta::parse_key_args "repair_routed" args \
         keys {-corners -setup_corner -hold_corner -setup_margin -hold_margin -rounds -hold_buffer -slew_buffer
-            -route_options -skew_buffer -skew_reserve -skew_ceiling -skew_spread -marker_passes} flags {-hold_on_extracted}
+            -route_options -skew_buffer -skew_reserve -skew_ceiling -skew_spread -marker_passes -resume
+            -reroute_iterations} flags {-hold_on_extracted}
     sta::check_argc_eq0 "repair_routed" $args
     foreach key {-corners -setup_corner -hold_corner -setup_margin -hold_margin -rounds -hold_buffer -slew_buffer} {
         if {![info exists keys($key)]} {
@@ -743,12 +806,31 @@ proc repair_routed {prefix args} {
     set setup_margin $keys(-setup_margin)
     set hold_margin $keys(-hold_margin)
 
-    set channel [open ${prefix}_rounds.rpt w]
-    set added 0
-    set resized 0
-    set markers -
-    set start [clock seconds]
-    set round 0
+    set reroute_iterations [expr {[info exists keys(-reroute_iterations)] ? $keys(-reroute_iterations) : 20}]
+
+    # A resumed session routes every net of the round that asked for it, then
+    # goes on with the rounds
+    if {[info exists keys(-resume)]} {
+        foreach key {round added resized start} {
+            if {![dict exists $keys(-resume) $key]} {
+                error "repair_routed: the resumed state has no $key"
+            }
+        }
+        set round [dict get $keys(-resume) round]
+        set added [dict get $keys(-resume) added]
+        set resized [dict get $keys(-resume) resized]
+        set start [dict get $keys(-resume) start]
+        set channel [open ${prefix}_rounds.rpt a]
+        set markers [eco_reroute $prefix $round $reroute_iterations $channel]
+        eco_check_routed $prefix $round $markers $channel
+    } else {
+        set channel [open ${prefix}_rounds.rpt w]
+        set added 0
+        set resized 0
+        set markers -
+        set start [clock seconds]
+        set round 0
+    }
     while 1 {
         eco_extract $prefix $keys(-corners)
         set figures [eco_figures $keys(-setup_corner) $keys(-hold_corner)]
@@ -829,24 +911,23 @@ proc repair_routed {prefix args} {
             }
         }
         puts "round $round: $added cells added, $resized resized, [llength $changed] nets changed, $cleared routed nets cleared"
-        set access_pins [eco_route $prefix $round $route_options]
+        lassign [eco_route $prefix $round $route_options] status access_pins
         if {[llength $access_pins]} {
             puts $channel "round $round access_pins [llength $access_pins]: [lrange $access_pins 0 9]"
         }
+        if {$status eq "stopped"} {
+            eco_request_reroute $prefix $round $added $resized $start $channel \
+                "the route stopped on [llength $access_pins] pins without access point"
+        }
         set markers [eco_mend_markers $prefix $round $route_options $access_pins $marker_passes $channel]
-        set open [eco_open_nets]
-        if {[llength $open]} {
-            puts $channel "round $round open_nets [llength $open]: [lrange $open 0 9]"
-            close $channel
-            write_db ${prefix}_failed.odb
-            error "round $round: detailed route left [llength $open] nets without a wire, first [lindex $open 0]"
+        if {$markers < 0} {
+            eco_request_reroute $prefix $round $added $resized $start $channel \
+                "a marker pass's route stopped on a pin without access point"
+        } elseif {$markers > 0} {
+            eco_request_reroute $prefix $round $added $resized $start $channel \
+                "$markers markers left after $marker_passes marker passes"
         }
-        if {$markers > 0} {
-            puts $channel "round $round markers $markers"
-            close $channel
-            write_db ${prefix}_failed.odb
-            error "round $round: detailed route left $markers violations"
-        }
+        eco_check_routed $prefix $round $markers $channel
     }
     if {$clean} {
         puts $channel "clean after round $round"

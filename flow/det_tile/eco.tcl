@@ -5,7 +5,18 @@ source flow/common/route_eco.tcl
 set_thread_count $::env(THREADS)
 
 read_platform $clock_corners $vt_list
-read_db $build_dir/5_route.odb
+# A session that a round's route handed over to (flow/common/eco_stage.sh)
+# resumes from the database and state that the round wrote
+set resume_state $build_dir/5_2_eco_resume.tcl
+set resume {}
+if {[file exists $resume_state]} {
+    source $resume_state
+    file delete $resume_state
+    set resume [list -resume $eco_resume]
+    read_db $build_dir/5_2_eco_reroute.odb
+} else {
+    read_db $build_dir/5_route.odb
+}
 set ::clock_tree_built 1
 read_constraints constraints/det_tile.func.sdc
 set_propagated_clock [all_clocks]
@@ -36,7 +47,7 @@ set hold_buffer BUFx2_ASAP7_75t_R
 set slew_buffer BUFx4f_ASAP7_75t_R
 repair_routed $build_dir/5_2_eco -corners $clock_corners -setup_corner SS -hold_corner FF \
     -setup_margin $setup_margin_ps -hold_margin $hold_margin_ps -rounds $eco_rounds -hold_buffer $hold_buffer \
-    -slew_buffer $slew_buffer
+    -slew_buffer $slew_buffer {*}$resume
 check_legal
 global_connect
 check_supplies

@@ -9,7 +9,18 @@ read_lef $tile_lef
 foreach corner $clock_corners {
     read_liberty -corner $corner $tile_views/det_tile_$corner.lib
 }
-read_db $build_dir/5_route.odb
+# A session that a round's route handed over to (flow/common/eco_stage.sh)
+# resumes from the database and state that the round wrote
+set resume_state $build_dir/5_2_eco_resume.tcl
+set resume {}
+if {[file exists $resume_state]} {
+    source $resume_state
+    file delete $resume_state
+    set resume [list -resume $eco_resume]
+    read_db $build_dir/5_2_eco_reroute.odb
+} else {
+    read_db $build_dir/5_route.odb
+}
 set ::clock_tree_built 1
 read_constraints constraints/det_top.func.sdc
 set_propagated_clock [all_clocks]
@@ -38,7 +49,7 @@ set skew_spread_ps 48.8
 repair_routed $build_dir/5_2_eco -corners $clock_corners -setup_corner SS -hold_corner FF \
     -setup_margin $setup_margin_ps -hold_margin $hold_margin_ps -rounds $eco_rounds -hold_buffer $hold_buffer \
     -slew_buffer $slew_buffer -skew_buffer $skew_buffer -skew_reserve $skew_reserve_ps \
-    -skew_ceiling $skew_ceiling_ps -skew_spread $skew_spread_ps -hold_on_extracted
+    -skew_ceiling $skew_ceiling_ps -skew_spread $skew_spread_ps -hold_on_extracted {*}$resume
 check_legal
 global_connect
 check_supplies

@@ -116,10 +116,10 @@ $(TOP)/5_route.odb: $(TOP)/5_route.stamp
 # round, so it takes the routing thread count
 $(TOP)/5_2_eco.stamp: $(TOP)/5_route.odb FORCE
 	@$(STAMP) $@ $< $(TOP_TILE_LEF) $(TOP_TILE_LIBS) flow/det_top/eco.tcl flow/common/route_eco.tcl \
-		constraints/det_top.func.sdc $(TOP_STAGE_SCRIPTS) -- "$(OPENROAD_VERSION)" $(TOP_ROUTE_THREADS)
+		flow/common/eco_stage.sh constraints/det_top.func.sdc $(TOP_STAGE_SCRIPTS) -- "$(OPENROAD_VERSION)" $(TOP_ROUTE_THREADS)
 
 $(TOP)/5_2_eco.odb: $(TOP)/5_2_eco.stamp
-	THREADS=$(TOP_ROUTE_THREADS) $(OPENROAD) -log $(TOP)/5_2_eco.log flow/det_top/eco.tcl > /dev/null
+	THREADS=$(TOP_ROUTE_THREADS) flow/common/eco_stage.sh $(TOP)/5_2_eco flow/det_top/eco.tcl $(OPENROAD)
 
 # The GDS takes the tile's own, so the tile's final stage comes first
 $(TOP)/6_final.stamp: $(TOP)/5_2_eco.odb $(TILE)/6_final.gds FORCE
