@@ -21,7 +21,7 @@ KLAYOUT_VERSION := $(shell klayout -v 2>/dev/null)
 COMMON := flow/common/platform.tcl flow/common/checks.tcl flow/common/scan.tcl
 design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
 
-.PHONY: all ci bench tile-bench test-floorplan-check test-flow-checks FORCE
+.PHONY: all ci bench tile-bench test-floorplan-check test-flow-checks test-eco-stage FORCE
 .PHONY: tile-synth tile-floorplan tile-place tile-cts tile-grt tile-route tile-route-eco tile-final tile-views tile-signoff
 .PHONY: tile-early tile-check tile-picture tile-route-picture tile-sizes
 .PHONY: top-synth top-early
@@ -194,8 +194,13 @@ test-flow-checks: $(TILE)/3_place.odb
 	mkdir -p build/flow
 	ODB=$< $(OPENROAD) -log build/flow/test_flow_checks.log tests/cases/flow_checks/bad_inputs.tcl > /dev/null
 
+# The repair stage's driver must resume a stage that hands over and stop one
+# that hands over without a state, without end, or fails
+test-eco-stage:
+	tests/cases/eco_stage/run.sh build/flow/eco_stage
+
 ci: bench tile-bench tile-place tile-check test-floorplan-check test-flow-checks tile-early top-early four-state test-flat-timing test-targets-tile \
-	test-compare-builds
+	test-compare-builds test-eco-stage
 
 # DET_TOP FLOORPLAN AND PLACEMENT
 include flow/det_top/rules.mk

@@ -2,6 +2,7 @@ source flow/det_tile/setup.tcl
 source flow/common/platform.tcl
 source flow/common/checks.tcl
 source flow/common/scan.tcl
+source flow/common/route_eco.tcl
 
 read_platform $timing_corners $vt_list
 read_db $::env(ODB)
@@ -40,6 +41,12 @@ foreach iterm [$cell getITerms] {
     }
 }
 expect_failure supply {check_supplies}
+
+# A resumed repair session whose state lacks the round's counts
+expect_failure resume_state {
+    repair_routed build/flow/resume_case -corners SS -setup_corner SS -hold_corner FF -setup_margin 5 \
+        -hold_margin 5 -rounds 1 -hold_buffer BUFx2_ASAP7_75t_R -slew_buffer BUFx4f_ASAP7_75t_R -resume {round 1}
+}
 
 if {[llength $missed]} {
     error "flow checks passed bad inputs: $missed"
