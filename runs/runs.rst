@@ -298,12 +298,12 @@ are ideal, so hold figures there are only a sanity check.
      - not routed
      -
    * - `det_top_route_mend <det_top_route_mend.rst>`_
-     - the repair stage with marker mending on the failed rebuild's top placement, twice: clock tree, global route and round 1's repair equal the failed run's; round 1's route stopped on a new pin without access point in each attempt and the third held at 1,064 violations; outcome not shown
-     - +0.8 (round 1, before route)
+     - the repair stage on the failed rebuild's top placement, three times: with marker mending, round 1's route stopped on a new pin without access point in each attempt and the third held at 1,064 violations; with the hand-over to a new session (99fc64c), that session routed every net clean and the stage ended clean after round 3; on release 1.0.1's placement the new stage gives release 1.0.1's databases bit for bit
+     - +5.8 (round 3)
+     - 0
+     - +10.1
      -
-     - +10.0
-     -
-     - not ended
+     - 0
      -
    * - `det_top_place_feeders_2 <det_top_place_feeders_2.rst>`_
      - feeders of the upper tiles kept out of the channel between the tile rows: blockages there made global placement diverge; escaped feeder cells held in the strip's channel gave a legal placement (+6.4% HPWL), +0.8 ps after the clock tree against -5.4, but +16% global-route wire and a router stop (GRT-0183); M7 region adjustment did not get past the resource table; flow unchanged

@@ -35,7 +35,13 @@ OpenROAD stage and marker mending in the repair stage. It gave SIGNOFF PASS
 for the same four configurations, now with the lock compared, and every own
 script passed, with every sign-off figure equal to release 1.0's. The tile's
 databases and the top's up to its clock tree are equal to release 1.0's; the
-top's repaired and final databases are not, with equal figures.
+top's repaired and final databases are not, with equal figures. The flow
+at `99fc64c` changes only the repair stage: a round whose route stops on a
+pin without an access point hands over to a new session that routes every
+net. On release 1.0.1's placement it gives release 1.0.1's repaired
+databases of both levels bit for bit, so release 1.0.1's figures stand for
+it; on the failed rebuild's placement it ends clean and the top gives
+SIGNOFF PASS (runs/det_top_route_mend.rst).
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -111,6 +117,16 @@ Closed:
   checkout of `d758454` in a new folder with an empty home folder, 5 hours 16 minutes on
   15 cores, with SIGNOFF PASS at both levels before and after recovery and
   every own script passing.
+- The repair stage on the failed rebuild's placement (9638b77866f1, two
+  turned flops from release 1.0's), at `99fc64c`: round 1's route stopped on
+  a pin without an access point as before, a new session routed every net
+  from its guides with no marker, and the stage ended clean after round 3 at
+  +5.8 ps setup and +10.1 ps hold on the extracted wires. `signoff run
+  signoff/det_top.toml` on that final top gave SIGNOFF PASS (30 checks;
+  setup +5.8 ps at SS, hold +10.1 ps at FF), and scan shift through all 17
+  chains, the targets and flat timing across both levels (+5.8 ps setup,
+  +10.1 ps hold) passed on it; its recovery was not run
+  (runs/det_top_route_mend.rst).
 - Release 1.0 (runs/release_1_0.rst): one `make signoff` from a clean
   checkout, 4 hours on 15 cores, with SIGNOFF PASS at both levels before and
   after recovery and every own script passing. Of 79 compared files, 74 are
@@ -146,12 +162,8 @@ Open:
   repair pass inside the router (GRT-0183, heap underflow) on a scan net
   that climbs from the strip's channel to the channel between the tile rows,
   so the flow still runs the pass. The top's closure has been shown on
-  release 1.0's placement only.
-- On the failed rebuild's placement (9638b77866f1) the repair stage's round
-  1 route named a new pin without access point in each of its attempts, on
-  nets the round had not changed, and its third attempt held at 1,064
-  violations; the marker mending is not shown to clear that placement
-  (runs/det_top_route_mend.rst).
+  release 1.0's placement and on the failed rebuild's, which differs from
+  it by two turned flops (runs/det_top_route_mend.rst).
 - The repair stage chooses a repeater's site by Manhattan distance, not by
   distance along the wire, and judges a setup swap on the wires before the
   swapped cell is rerouted (runs/det_top_route_6.rst).
@@ -191,7 +203,8 @@ the tile testbench under the tile's configuration (`--only bench`),
 the det_tile flow through placement with the flow's own checks, the floorplan
 and scan check (also seen to fail on bad inputs), `signoff run --early` on the
 placed tile and the synthesized top, the four-state reset simulation, and the
-bad-input tests of the flat timing, target and build comparison scripts.
+bad-input tests of the flat timing, target and build comparison scripts
+and of the repair stage's session driver.
 
 `python3 scripts/compare_builds.py REBUILD BUILD FILE...` compares a
 rebuild's files with those of the build that a result came from: equal
@@ -222,7 +235,14 @@ setup later where its own paths have room (at the top), repairs at SS and FF and
 routes its changes, round by round until nothing fails. Where a round's
 route leaves markers, or names pins without an access point, the nets at
 those markers and pins lose their wires and are routed again, up to three
-times a round, before markers stop the stage. `make pin-table`
+times a round. Where the route stops on a pin without an access point
+(DRT-1231), or markers outlast those passes, every signal net loses its
+wires and keeps its global-route guides, and a new OpenROAD session routes
+them all and goes on with the rounds, because the router keeps its own copy
+of the design from one call to the next within a session
+(flow/common/eco_stage.sh starts up to three such sessions; `make
+test-eco-stage` shows it stopping on bad hand-overs). Markers left after
+that route stop the stage. `make pin-table`
 writes the top's pin order for the integration notes from the placed
 floorplan (`make test-pin-table` shows it failing on a pin off the edges). `make top-unit-sizes` counts the top's cells by
 unit. Detailed routing runs at 12 threads
