@@ -321,3 +321,11 @@ are ideal, so hold figures there are only a sanity check.
      - 0
      - 0
      - 6,407.0 cells in 105,293.0
+   * - `det_top_route_folder <det_top_route_folder.rst>`_
+     - the top on the placement of a checkout at a shorter path (85c951587933), at ec65e98: detailed route with no marker, repair stage clean after round 1 without a hand-over, SIGNOFF PASS det_top (after the tile was signed off in the same build), scan shift, targets and flat timing pass
+     - +7.5
+     - 0
+     - +6.8
+     - 0
+     - 0
+     - 6,406.5 cells in 105,293.0

@@ -127,6 +127,13 @@ Closed:
   chains, the targets and flat timing across both levels (+5.8 ps setup,
   +10.1 ps hold) passed on it; its recovery was not run
   (runs/det_top_route_mend.rst).
+- The top on the placement that a checkout at a shorter path gives
+  (85c951587933), with the flow of `99fc64c`: routed with no marker, repaired clean in
+  one round without a hand-over, and `signoff run signoff/det_top.toml`
+  gave SIGNOFF PASS (30 checks; setup +7.5 ps at SS, hold +6.8 ps at FF),
+  with scan shift through all 17 chains, the targets and flat timing
+  (+7.5 / +6.8 ps) passing; its recovery was not run
+  (runs/det_top_route_folder.rst).
 - Release 1.0 (runs/release_1_0.rst): one `make signoff` from a clean
   checkout, 4 hours on 15 cores, with SIGNOFF PASS at both levels before and
   after recovery and every own script passing. Of 79 compared files, 74 are
@@ -162,8 +169,9 @@ Open:
   repair pass inside the router (GRT-0183, heap underflow) on a scan net
   that climbs from the strip's channel to the channel between the tile rows,
   so the flow still runs the pass. The top's closure has been shown on
-  release 1.0's placement and on the failed rebuild's, which differs from
-  it by two turned flops (runs/det_top_route_mend.rst).
+  release 1.0's placement, on the failed rebuild's, which differs from it
+  by two turned flops (runs/det_top_route_mend.rst), and on the shorter
+  checkout's (runs/det_top_route_folder.rst), each with SIGNOFF PASS.
 - The repair stage chooses a repeater's site by Manhattan distance, not by
   distance along the wire, and judges a setup swap on the wires before the
   swapped cell is rerouted (runs/det_top_route_6.rst).
