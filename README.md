@@ -119,7 +119,7 @@ Closed:
   every own script passing.
 - The repair stage on the failed rebuild's placement (9638b77866f1, two
   turned flops from release 1.0's), at `99fc64c`: round 1's route stopped on
-  a pin without an access point as before, a new session routed every net
+  a pin without an access point as before, a new OpenROAD session routed every net
   from its guides with no marker, and the stage ended clean after round 3 at
   +5.8 ps setup and +10.1 ps hold on the extracted wires. `signoff run
   signoff/det_top.toml` on that final top gave SIGNOFF PASS (30 checks;
