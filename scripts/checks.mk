@@ -136,6 +136,9 @@ targets-top:
 # BAD INPUTS FOR FLAT TIMING
 # Made from the placed tile and the synthesized top, which CI builds. The
 # netlists stand in for final ones, and a SPEF without nets for the parasitics.
+# Timed without parasitics, the same netlists violate both setup and hold by
+# nanoseconds, because det_clk has no clock tree yet and reaches its clock gates
+# and registers through one unbuffered net.
 FLAT_CASES := $(FLAT)/cases
 FLAT_TEST_TILE_ODB ?= $(TILE)/3_place.odb
 FLAT_TEST_TOP_NETLIST ?= $(TOP)/1_synth.v
@@ -160,6 +163,17 @@ test-flat-timing: $(FLAT_TEST_TILE_ODB) $(FLAT_TEST_TOP_NETLIST)
 	done
 	! $(call FLAT_RUN,shift_SS,$(FLAT_CASES)/no_nets/det_tile,$(FLAT_CASES)/no_nets/det_top,$(FLAT_CASES)/no_nets)
 	grep -qE "FAIL [0-9]+ loaded drivers have no or partial parasitics, more than 10" $(FLAT_CASES)/no_nets/shift_SS.log
+	mkdir -p $(FLAT_CASES)/negative_slack
+	! ALLOW_UNANNOTATED=1 $(call FLAT_RUN,func_SS,$(FLAT_CASES)/no_parasitics/det_tile,$(FLAT_CASES)/no_parasitics/det_top,$(FLAT_CASES)/negative_slack)
+	grep -qE "^FAIL worst setup slack -[0-9]+\.[0-9] ps is below zero$$" $(FLAT_CASES)/negative_slack/func_SS.log
+	grep -qE "^FAIL worst setup slack across a tile pin -[0-9]+\.[0-9] ps is below zero$$" $(FLAT_CASES)/negative_slack/func_SS.log
+	grep -qF "flat timing func SS: 2 failures" $(FLAT_CASES)/negative_slack/func_SS.log
+	grep -qE "^func SS setup FAIL: worst -[0-9]+\.[0-9] ps," $(FLAT_CASES)/negative_slack/func_SS.summary
+	! ALLOW_UNANNOTATED=1 $(call FLAT_RUN,shift_FF,$(FLAT_CASES)/no_parasitics/det_tile,$(FLAT_CASES)/no_parasitics/det_top,$(FLAT_CASES)/negative_slack)
+	grep -qE "^FAIL worst hold slack -[0-9]+\.[0-9] ps is below zero$$" $(FLAT_CASES)/negative_slack/shift_FF.log
+	grep -qE "^FAIL worst hold slack across a tile pin -[0-9]+\.[0-9] ps is below zero$$" $(FLAT_CASES)/negative_slack/shift_FF.log
+	grep -qF "flat timing shift FF: 2 failures" $(FLAT_CASES)/negative_slack/shift_FF.log
+	grep -qE "^shift FF hold FAIL: worst -[0-9]+\.[0-9] ps," $(FLAT_CASES)/negative_slack/shift_FF.summary
 	@echo "flat timing failed on every bad input"
 
 # BAD INPUTS FOR THE TARGET FIGURES

@@ -198,15 +198,21 @@ foreach tile $tiles {
 set check [dict get {max setup min hold} $side]
 set worst [worst_slack -$side]
 set total [total_negative_slack -$side]
-set crossing [find_timing_paths -through $tile_pins -path_delay $side -group_path_count 1]
+set crossing [find_timing_paths -through $tile_pins -path_delay $side -group_path_count 1 -sort_by_slack]
 if {$worst > 1e20} {
     fail "no $check path is timed"
+} elseif {$worst < 0} {
+    fail [format "worst %s slack %+.1f ps is below zero" $check $worst]
 }
 if {![llength $crossing]} {
     fail "no $check path crosses a tile pin"
     set worst_crossing ""
 } else {
-    set worst_crossing [format %+.1f [sta::time_sta_ui [[lindex $crossing 0] slack]]]
+    set crossing_slack [sta::time_sta_ui [[lindex $crossing 0] slack]]
+    set worst_crossing [format %+.1f $crossing_slack]
+    if {$crossing_slack < 0} {
+        fail "worst $check slack across a tile pin $worst_crossing ps is below zero"
+    }
 }
 
 # REPORT
@@ -246,7 +252,8 @@ puts "\nLOADED DRIVERS WITH NO OR PARTIAL PARASITICS"
 puts [join $counted \n]
 sta::redirect_file_end
 
-set line [format "%s %s %s: worst %+.1f ps" $mode $corner $check $worst]
+set verdict [expr {[llength $failures] ? "FAIL" : "PASS"}]
+set line [format "%s %s %s %s: worst %+.1f ps" $mode $corner $check $verdict $worst]
 if {$side eq "max"} {
     append line [format ", TNS %.1f ps" $total]
 }
