@@ -75,7 +75,9 @@
       "+test=registers",
       "+test=extremes",
       "+test=collide",
-      "+test=blank_tail"
+      "+test=blank_tail",
+      "+test=start_budget",
+      "+test=ring_pulse"
     ]
   },
   "spec": "doc/spec.rst",

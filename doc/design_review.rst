@@ -12,7 +12,7 @@ the refined plan, and C1 to C6 from the review of the top's clock
 distribution, which replaced the first pass's stock tree. D1 was found while the schedule proof was written, and D2
 in the reference model's test channel. Both are fixed.
 
-Testbench runs are named by their +test value. All ten runs pass on the
+Testbench runs are named by their +test value. All twelve runs pass on the
 current RTL (signoff run --only design,bench), and every run compares every
 LLR beat and llr_sector_end bit-exact with the reference model. A run fails
 on any RTL assertion. "Passes in" names the runs that check an item, and

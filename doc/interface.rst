@@ -410,12 +410,18 @@ the next.
 The same rule holds for ring_rst_n, ring_in_valid and ring_out_valid on
 ring_clk.
 
-Each reset pin must stay low for at least 40 ns (four ring_clk cycles), so
-that the stations see a det_clk reset through their synchronizer. A shorter
-det_rst_n pulse still resets the det_clk domain, but a station can miss it.
-A ring access waiting at that moment then ends with status 0x03, or with 0x01
-if the det_clk side had finished it before the reset, and the registers hold
-their reset values in either case.
+Each reset pin must stay low for at least 40 ns (four ring_clk cycles). A
+shorter det_rst_n pulse still resets the det_clk domain, and the stations
+still see it, because the det_clk side keeps a reset announced to the ring side
+until the ring side has echoed it, and no station makes an access until then.
+A ring access waiting at that moment (its station has taken byte 3 and not
+yet answered) ends with status 0x03, or with 0x01 if
+the det_clk side had finished it before the reset. No access is made for it
+after the reset, so the registers hold their reset values in either case.
+After a reset of 40 ns or more, a station serves an access normally if it
+takes byte 3 of the packet at least 4 ring_clk cycles plus 6 det_clk cycles
+after the det_clk edge that first samples det_rst_n high. An access taken
+earlier can be answered 0x03.
 
 One domain alone
 ----------------

@@ -370,12 +370,11 @@ register follow, so the first step is in the tile's pin register at T+13.
 D is set by the first step's two samples. The previous sample is lane o of
 the command word P, and the step's own sample is lane o+1 of P, or lane 0 of
 the next word Q when o = 4. The feeder reads both from its store in the same
-cycle. Without bank waits P is requested at T+3 and Q at T+4, both are stored
-by T+7, and the first step could be in the feed register at T+8. D = 11
-leaves 3 cycles for the bank waits of P and Q together, against at most 2
-that the arbitration allows (see Feeders). In a scratch simulation of det_top
-with copies of the RTL, D = 8 and D = 9 made R1 and R2 fire, and D = 10
-passed every phase with no cycle to spare.
+cycle. A word whose request is registered at edge R and waits w cycles for its
+bank is stored at R+w+3 and can be in the feed register at R+w+4. P is
+requested at T+3 and Q by T+5 (see Feeders), so D = 11 holds while P waits at
+most 4 cycles and Q at most 2. A window's first words are served before every
+other read and wait at most 1 cycle, for a write.
 
 Steps after the first are paced by a step view, which trails the buffer's
 write view by K = D - 3 = 8 cycles. A step issues only when its position is
@@ -433,7 +432,7 @@ likewise starts on idle tiles.
 The R1 assertion in det_feeder checks at every go that the feeder's previous
 window has issued its last step, and the one in det_tile (its feed unit)
 checks that feed_start never arrives while the previous window has steps
-left. Neither fires in any of the ten bench runs.
+left. Neither fires in any of the twelve bench runs.
 
 
 Sample buffer
@@ -471,10 +470,17 @@ Feeders
 -------
 
 Each feeder keeps a store of four words, the one in use and three fetched
-ahead, and has at most one request pending. It requests the next word as soon
-as a slot is free. A request is urgent when fewer than three words are stored
-or on their way, and a bank serves urgent requests before steady ones. Within
-each class the bank serves its feeders round robin.
+ahead, and has at most one request pending. It requests the next word once a
+slot is free and its previous request has been granted. Requests come in three
+classes, and a bank serves them in this order:
+
+- start: the first three words of a window,
+- urgent: any other request made while fewer than three words are stored or on
+  their way,
+- steady: the rest.
+
+Within a class the bank serves its feeders round robin. A write takes the bank
+ahead of every read.
 
 In one sector the eight running windows step once per cycle, 80 positions or
 exactly 16 words apart. The words a + 16m (m = 0 to 7) are in banks
@@ -483,36 +489,57 @@ same cycle. With bank = a mod 4 all eight would ask one bank at once. At a
 sector boundary the spacing is 16 or 17 words, and a bank can see three
 feeders.
 
-*Steady requests.* A steady request is made when a word is released, with
-three words stored ahead. Its word is needed 15 steps later, and a fetch takes
-4 cycles from the request register to the feed register, which leaves 11
-cycles of slack. The request waits at most for the other pending requests on
-its bank and for the writes, 5 cycles with three feeders on a bank. If it is
-still waiting at the next word boundary, five steps on, it becomes urgent.
+*Window starts.* Let T be the edge that takes a window's start beat. The
+tile's previous window issues its last step by T+10 (see No window starts on a
+busy tile) and at most one step a cycle, so after edge T+t it has at most
+10-t steps left. Whatever the lane of its last position, those steps span at
+most three words after T+2, two after T+4 and one after T+9. The previous
+window can belong to a sector of another length, so this bound, and not the
+lane o, limits the free slots. The previous window requests its last word
+when at most three words are left to it, by T-5, so the new window's fetch
+starts at T+2. Its first three words are requested at T+3 (P), by T+5 (Q) and
+by T+10 (the third word), or one cycle after the previous grant if that is
+later.
 
-*Window starts.* The first words of a window are urgent. Windows start at
-least 13 cycles apart in continuous traffic, and a feeder is urgent for its
-first three words only, about 6 cycles, so at most one starting feeder is
-urgent at a time. P and Q then wait at most one cycle each for a write, 2
-cycles in all against the 3 that D leaves.
+A start ends with its third grant, by T+12. The next window on any tile takes
+its start beat at T+13 or later, and its first request comes at T+16 or later,
+so at most one feeder makes start requests at a time. A start word therefore
+waits only for writes. A window w >= 1 takes its start beat at least 13 beats
+after its sector's first beat and 18 before its last, where a bank takes at
+most one write in two cycles, so each start word waits at most 1 cycle. Window
+0 needs only P for its first step, and P can wait 2 cycles for the two writes
+of a sector boundary, against the 4 that D leaves it. A rerun writes nothing.
 
-The words of a start are fetched while the tile's previous window still runs.
-In continuous traffic that window issues its last step at T+10, and its last
-position has the same lane o as P. For o = 4 it holds only two words from
-T+3, so P and Q take the two free slots at T+3 and T+4. For o <= 3, Q is
-needed at step 4-o and requested by T+5-o, and the third word is needed at
-step 9-o and requested by T+10-o. Each of them has 10 cycles from request to
-use, against a 4-cycle fetch and its wait.
+With these waits P and Q are stored by T+9, two cycles before the first step
+enters the feed register at T+11. For o = 4 the third word is first read at
+step 5, in the feed register at T+16, and it is requested by T+10 and stored
+by T+14. For o <= 3, Q is first read at step 4-o and the third word at step
+9-o, later still. Gaps in the input only delay the starts, since the bound on
+the previous window counts beats. A word that is not yet written holds its
+request back, and the step view then holds the step back with it (see Start
+delay).
 
-A three-word store would leave one free slot at T+3 for o = 4 and cut the
-steady slack from 11 to 6 cycles against waits of up to 5. A scratch copy
-with a three-word store made R1 fire 63 times and R2 57 times.
+*Later words.* The fourth word and all later ones are urgent or steady. A
+steady request is made when a word is released, with three words stored
+ahead. Its word is needed 15 steps later, and a fetch takes 4 cycles from the
+request register to the feed register, which leaves 11 cycles of slack. With
+three feeders on a bank a request waits behind at most two other feeders and
+one start word, since the three words of a start lie in three different banks.
+Writes take at most every other cycle, so the wait is at most 6 cycles (7
+with the two writes of a sector end). A request that waits while its feeder
+releases a word becomes urgent and passes every steady request. The fourth
+word of a window with o = 4 is requested at T+11 at the latest, when the
+previous window releases its last word, and is first read at step 10, at
+T+21. It becomes urgent at the first step, which releases P, and its wait of
+at most 6 cycles meets the 6 that it has.
+
+A three-word store would leave one free slot at T+3 and cut the steady slack
+from 11 to 6 cycles against waits of up to 7.
 
 The R2 assertion in det_feeder checks that a paced step always finds its
-sample stored. It never fires in any of the ten bench runs. In the scratch
-simulation of det_top (259 windows, first passes, reruns and gaps) the
-longest urgent wait was 2 cycles and the longest wait of any request 6
-cycles.
+sample stored. It never fires in any bench run, among them back-to-back
+sectors whose length changes every few hundred cycles and sectors with short
+input gaps (runs start_budget and start_gaps).
 
 Capacity
 --------
@@ -730,10 +757,24 @@ det_clk side returns status 0x03.
 
 The tiles see the reset two register stages after the rest of det_top and can
 still present LLRs of old windows for a few cycles after it ends, so the LLR
-collectors ignore the tile pins for 9 cycles after the reset. The stations
-take the det_clk reset from the det_clk synchronizer, resynchronized into
-ring_clk, so they never see the det_clk logic running before its reset has
-been released.
+collectors ignore the tile pins for 9 cycles after the reset.
+
+The stations see a det_clk reset through a handshake in det_reset. From the
+first cycle of the reset, a det_clk register (announce) shows it to the ring
+side through a ring_clk synchronizer, and the ring side echoes it back through
+a det_clk synchronizer. announce falls only once the echo has come back and
+the reset has ended. The stations' det_clk side stays in reset from the
+first cycle of the reset until announce falls, so no station starts an access
+in the cycle in which the registers that it writes are reset. The ring side therefore sees every det_clk reset, however
+short, and aborts each access that waits in its station before any station
+can make an access again. A waiting access is answered 0x03 with no access
+after the reset, or 0x01 if the det_clk side had finished it and its
+acknowledge reached the ring side first. If a reset comes while the echo of
+the previous one is still high, announce waits for that echo to fall before
+it rises, so a stale echo never ends a new announcement. The stations' det_clk
+side also stays in reset during that wait. An abort leaves the access fields
+unchanged, since the request may still be high at the det_clk side, and the
+answer carries DATA 0x00 for every status but 0x01.
 
 A ring_clk reset alone returns every station to idle, and a packet in flight
 is lost. det_clk traffic is not disturbed.
@@ -1201,7 +1242,7 @@ latency, because output beat j of window w holds the positions of sample beat
 
 Window 0 gives the same total with its first LLR at step 16 and a 103-cycle
 reader start. The bench measures the worst latency in every run and reports
-it in the workload run as ``FIGURE latency_cycles``. With all ten runs passing
+it in the workload run as ``FIGURE latency_cycles``. With all twelve runs passing
 (signoff run --only design,bench), the worst latency is 143 cycles in every
 run, 17 cycles inside the limit. The bench subtracts input gaps that hold a
 window back, as described in Testbench vectors of det_top, section Timing

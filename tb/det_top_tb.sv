@@ -4,11 +4,11 @@ module det_top_tb;
 
   // LIMITS
   localparam int OP_DEPTH = 4096;
-  localparam int SAMPLE_DEPTH = 16384;
+  localparam int SAMPLE_DEPTH = 32768;
   localparam int PRIOR_DEPTH = 8192;
-  localparam int LLR_DEPTH = 16384;
-  localparam int PASS_DEPTH = 256;
-  localparam int SEQUENCE_DEPTH = 32768;
+  localparam int LLR_DEPTH = 32768;
+  localparam int PASS_DEPTH = 1024;
+  localparam int SEQUENCE_DEPTH = 65536;
   localparam int LATENCY_LIMIT = 160;
   localparam int LLR_STALL_LIMIT = 4000;   // det cycles
   localparam int RING_TIMEOUT = 2000;      // ring cycles
@@ -27,6 +27,7 @@ module det_top_tb;
   localparam logic [7:0] OP_RING_WAIT = 8'h14;
   localparam logic [7:0] OP_RING_SECOND = 8'h15;
   localparam logic [7:0] OP_RING_DET_PULSE = 8'h16;
+  localparam logic [7:0] OP_RING_DET_CUT = 8'h17;
   localparam logic [7:0] OP_STEP = 8'h20;
   localparam logic [7:0] OP_SAMPLES = 8'h21;
   localparam logic [7:0] OP_PRIORS = 8'h22;
@@ -36,6 +37,7 @@ module det_top_tb;
   localparam logic [7:0] OP_BG_WAIT = 8'h26;
   localparam logic [7:0] OP_BG_BEFORE = 8'h27;
   localparam logic [7:0] OP_BG_DONE = 8'h28;
+  localparam logic [7:0] OP_BG_AROUND = 8'h29;
   localparam logic [7:0] OP_ALLOW = 8'h30;
   localparam logic [7:0] OP_WAIT_LLR = 8'h31;
   localparam logic [7:0] OP_SKIP_TO = 8'h32;
@@ -230,6 +232,7 @@ module det_top_tb;
   bit background_active = 1'b0;
   int background_sent = 0;
   int background_count = 0;
+  int background_first = 0;            // sequence number of the stream's first beat
 
   task automatic background_stream(input int start, input int count, input int mode, input int seed);
     logic [31:0] state;
@@ -275,21 +278,33 @@ module det_top_tb;
     return text;
   endfunction
 
+  // A window of a first pass steps on whole buffer words of five samples, and a sector starts on a word
+  // boundary, so window w waits for the beat that completes the word of its last position 96w + 111.
+  // That is beat 16w + 19 when w mod 5 is 0 or 4. A rerun waits for prior beat 16w + 18.
+  function automatic int needed_beat(input logic [63:0] pass_entry, input int relative);
+    int window;
+    int needed;
+    window = relative / 16;
+    if (pass_entry[56])
+      needed = 16 * window + 18;
+    else
+      needed = (5 * ((96 * window + 111) / 5) + 4) / 6;
+    if (needed > int'(pass_entry[55:40]) - 1)
+      needed = int'(pass_entry[55:40]) - 1;
+    return needed;
+  endfunction
+
   // Input idle cycles between a beat and the last beat that its window needs are taken off its
   // latency, because no detector can emit the beat before that input has arrived.
   task automatic check_latency(input logic [63:0] pass_entry, input int relative);
     int source_first;
-    int beats;
     int needed;
     int take;
     int needed_take;
     int gap;
     int latency;
     source_first = int'(pass_entry[39:20]);
-    beats = int'(pass_entry[55:40]);
-    needed = 16 * (relative / 16) + 18;
-    if (needed > beats - 1)
-      needed = beats - 1;
+    needed = needed_beat(pass_entry, relative);
     take = pass_entry[56] ? prior_edge[source_first + relative] : sample_edge[source_first + relative];
     needed_take = pass_entry[56] ? prior_edge[source_first + needed] : sample_edge[source_first + needed];
     if (take < 0)
@@ -325,9 +340,7 @@ module det_top_tb;
   // input beats up to the last one that a beat's window needs are asked to be gapless.
   task automatic check_pace(input logic [63:0] pass_entry, input int relative);
     logic [63:0] previous_entry;
-    int beats;
     int needed;
-    beats = int'(pass_entry[55:40]);
     if (run_pass != pass_index) begin
       previous_whole = 1'b0;
       if (run_pass >= 0 && run_pass == pass_index - 1) begin
@@ -339,9 +352,7 @@ module det_top_tb;
       run_pass = pass_index;
       run_end = (input_edge(pass_entry, 0) >= 0) ? 0 : -1;
     end
-    needed = 16 * (relative / 16) + 18;
-    if (needed > beats - 1)
-      needed = beats - 1;
+    needed = needed_beat(pass_entry, relative);
     while (run_end >= 0 && run_end < needed && input_edge(pass_entry, run_end + 1) >= 0
            && input_edge(pass_entry, run_end + 1) == input_edge(pass_entry, run_end) + 1)
       run_end++;
@@ -431,6 +442,12 @@ module det_top_tb;
   bit pulse_active = 1'b0;
   int pulse_delay = 0;
   int pulse_cycles = 0;
+  bit cut_armed = 1'b0;
+  int cut_delay = 0;
+  int cut_cycles = 0;
+  int cut_refused = 0;                 // accesses cut by det_rst_n and answered 0x03
+  int cut_done = 0;                    // and answered 0x01
+  int access_edge = -1;                // det cycle count at the ring_clk edge that took byte 3
 
   always @(negedge ring_clk)
     if (monitors_on && !failed) begin
@@ -469,7 +486,7 @@ module det_top_tb;
   endtask
 
   // The pulse starts after a ring_clk edge and must be over at the det_clk synchronizer before the
-  // next one, so that no station sees it.
+  // next one, so that no ring_clk edge samples the reset while it lasts.
   task automatic det_pulse(input int delay, input int cycles);
     realtime edge_time;
     @(posedge ring_clk);
@@ -485,8 +502,21 @@ module det_top_tb;
     pulse_active = 1'b0;
   endtask
 
+  // placed in det_clk cycles from the ring_clk edge at which ring_in takes byte 3
+  task automatic det_cut(input int delay, input int cycles);
+    @(posedge ring_clk);
+    repeat (delay) @(posedge det_clk);
+    @(negedge det_clk);
+    det_rst_n = 1'b0;
+    repeat (cycles) @(negedge det_clk);
+    det_rst_n = 1'b1;
+    pulse_active = 1'b0;
+  endtask
+
+  // With either set, STATUS 0x01 with the packet's own DATA is accepted as well as the expected answer.
   task automatic ring_access(input logic [7:0] command, input logic [7:0] address, input logic [7:0] data,
-                             input logic [7:0] status, input logic [7:0] expected, input logic [7:0] mask);
+                             input logic [7:0] status, input logic [7:0] expected, input logic [7:0] mask,
+                             input bit either);
     string what;
     if (command[7])
       what = $sformatf("write to station %0d address %02h", command[3:0], address);
@@ -499,6 +529,20 @@ module det_top_tb;
     ring_put(address);
     ring_put(data);
     ring_put(8'h00);
+    fork
+      begin
+        @(posedge ring_clk);
+        access_edge = det_cycle;
+      end
+    join_none
+
+    if (cut_armed) begin
+      cut_armed = 1'b0;
+      pulse_active = 1'b1;
+      fork
+        det_cut(cut_delay, cut_cycles);
+      join_none
+    end
 
     if (pulse_armed) begin
       pulse_armed = 1'b0;
@@ -523,10 +567,18 @@ module det_top_tb;
         fail($sformatf("response to %s not on consecutive ring_clk cycles", what));
     if (ring_received[0] !== command || ring_received[1] !== address)
       fail($sformatf("response to %s came back as %02h %02h", what, ring_received[0], ring_received[1]));
-    if (ring_received[3] !== status)
-      fail($sformatf("%s: STATUS %02h, expected %02h", what, ring_received[3], status));
-    if ((ring_received[2] & mask) !== expected)
-      fail($sformatf("%s: DATA %02h (mask %02h), expected %02h", what, ring_received[2], mask, expected));
+    if (either && ring_received[3] === 8'h01) begin
+      if (ring_received[2] !== data)
+        fail($sformatf("%s: DATA %02h with STATUS 01, expected %02h", what, ring_received[2], data));
+      cut_done++;
+    end else begin
+      if (ring_received[3] !== status)
+        fail($sformatf("%s: STATUS %02h, expected %02h", what, ring_received[3], status));
+      if ((ring_received[2] & mask) !== expected)
+        fail($sformatf("%s: DATA %02h (mask %02h), expected %02h", what, ring_received[2], mask, expected));
+      if (either)
+        cut_refused++;
+    end
     ring_expected = 0;
     ring_received.delete();
     ring_received_cycle.delete();
@@ -635,6 +687,24 @@ module det_top_tb;
     end
   endtask
 
+  // The last ring access must fall inside one sector of the background stream. Its first beat must be
+  // taken by the edge at which ring_in took byte 3, and the next sector's first beat margin det cycles
+  // or more after that edge.
+  task automatic check_around(input int margin, input int first, input int next);
+    int first_edge;
+    int next_edge;
+    first_edge = sample_edge[background_first + first];
+    next_edge = sample_edge[background_first + next];
+    if (next_edge < 0)
+      next_edge = det_cycle + 1;
+    if (first_edge < 0 || first_edge > access_edge)
+      fail($sformatf("ring access sent before background beat %0d was taken (the case needs it inside one sector)",
+                     first));
+    if (next_edge < access_edge + margin)
+      fail($sformatf("ring access less than %0d det cycles ahead of background beat %0d (the case needs it inside one sector)",
+                     margin, next));
+  endtask
+
   task automatic report_figures();
     longint span;
     longint rate;
@@ -655,6 +725,9 @@ module det_top_tb;
       fail($sformatf("%0d of %0d expected LLR beats seen", llr_pointer, llr_count));
     $display("checked %0d LLR beats in %0d passes, worst latency %0d det cycles", checked_beats, pass_count,
              worst_latency);
+    if (cut_refused + cut_done > 0)
+      $display("%0d ring accesses cut by det_rst_n, %0d answered 03 and %0d answered 01", cut_refused + cut_done,
+               cut_refused, cut_done);
     $display("BENCH PASS");
     $finish;
     forever #1000;
@@ -667,7 +740,7 @@ module det_top_tb;
     count = int'(field_c[15:0]);
     case (code)
       OP_RING_ACCESS: ring_access(field_a, field_b[15:8], field_b[7:0], field_c[7:0], field_c[15:8],
-                                  field_c[23:16]);
+                                  field_c[23:16], field_c[24]);
       OP_RING_PASS: ring_pass(field_c, field_b);
       OP_RING_BYTES: begin
         if (field_b[1])
@@ -689,6 +762,12 @@ module det_top_tb;
         pulse_armed = 1'b1;
         pulse_delay = int'(field_b);
         pulse_cycles = int'(field_c);
+      end
+      OP_RING_DET_CUT: begin
+        foreground_only();
+        cut_armed = 1'b1;
+        cut_delay = int'(field_b);
+        cut_cycles = int'(field_c);
       end
       OP_STEP: begin
         foreground_only();
@@ -712,6 +791,7 @@ module det_top_tb;
           first_sample_time = $realtime;
         background_active = 1'b1;
         background_sent = 0;
+        background_first = sample_sequence;
         background_count = count;
         // the arguments are copied at the fork, before the next op overwrites the fields
         fork
@@ -735,6 +815,7 @@ module det_top_tb;
       OP_BG_DONE:
         while (background_active)
           @(negedge det_clk);
+      OP_BG_AROUND: check_around(int'(field_a), start, count);
       OP_ALLOW: begin
         if (int'(field_c) > llr_count)
           fail("ctrl: allowing more LLR beats than llr.hex holds");

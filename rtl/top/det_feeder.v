@@ -22,6 +22,7 @@ module det_feeder (
   input [15:0] step_limit,
 
   output reg read_request,
+  output reg read_start,                // one of a window's first three requests
   output read_urgent,
   output reg [12:0] read_address,
   input read_grant,
@@ -93,6 +94,7 @@ module det_feeder (
   reg [15:0] fetch_position;            // first position of fetch_word
   reg [15:0] fetch_last;
   reg [3:0] fetch_tag;
+  reg [1:0] start_left;                 // requests of the window's first three words still to make
 
   // A command that finds the fetch side idle and no older window unfetched loads it directly.
   wire fetch_entry = (entry_valid[head] & ~entry_fetched[head]) ? head : ~head;
@@ -189,18 +191,28 @@ module det_feeder (
   end
 
   // FETCH CONTROL
+  // A window's first three words go out as start requests, which every bank serves before any other
+  // read, because the previous window of the tile can hold three store slots until its last steps.
   always @(posedge det_clk) begin
     if (det_reset) begin
       fetch_active <= 1'b0;
       read_request <= 1'b0;
+      read_start <= 1'b0;
+      start_left <= 2'd0;
     end else begin
       if (request_free) begin
         read_request <= request_next;
+        read_start <= request_next & (start_left != 2'd0);
       end
       if (fetch_load | fetch_bypass) begin
         fetch_active <= 1'b1;
       end else if (request_next && fetch_position_next > fetch_last) begin
         fetch_active <= 1'b0;
+      end
+      if (fetch_load | fetch_bypass) begin
+        start_left <= 2'd3;
+      end else if (request_next && start_left != 2'd0) begin
+        start_left <= start_left - 2'd1;
       end
     end
   end

@@ -10,6 +10,7 @@ module det_ring (
 
   input det_clk,
   input det_reset,
+  input station_reset,                  // held until the ring side has seen the det_clk reset
   output [7:0] tile_cfg_valid,
   output [7:0] tile_cfg_write,
   output [39:0] tile_cfg_addr,
@@ -54,7 +55,7 @@ module det_ring (
     .out_data(chain_data[15:8]),
     .out_valid(chain_valid[1]),
     .det_clk(det_clk),
-    .det_reset(det_reset),
+    .det_reset(station_reset),
     .cfg_valid(top_cfg_valid),
     .cfg_write(top_cfg_write),
     .cfg_addr(top_cfg_addr),
@@ -98,7 +99,7 @@ module det_ring (
         .out_data(chain_data[8*tile+23:8*tile+16]),
         .out_valid(chain_valid[tile+2]),
         .det_clk(det_clk),
-        .det_reset(det_reset),
+        .det_reset(station_reset),
         .cfg_valid(tile_cfg_valid[tile]),
         .cfg_write(tile_cfg_write[tile]),
         .cfg_addr(tile_cfg_addr[5*tile+4:5*tile]),

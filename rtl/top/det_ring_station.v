@@ -91,7 +91,7 @@ module det_ring_station #(
     case (state[1:0])
       2'd0: response_byte = packet_command;
       2'd1: response_byte = packet_address;
-      2'd2: response_byte = packet_data;
+      2'd2: response_byte = (packet_status == DONE) ? packet_data : 8'd0;   // a write returns its own data
       2'd3: response_byte = {6'd0, packet_status};
     endcase
   end
@@ -176,8 +176,9 @@ module det_ring_station #(
 `endif
 
   // RING PACKET REGISTERS
-  // Address and data stay unchanged while the request is high. Read data and the stale flag are taken
-  // from the det_clk side only once the acknowledge has passed its synchronizer.
+  // Address and data stay unchanged while the request is high, so an abort leaves them and the answer
+  // carries DATA 0x00 for every status but DONE. Read data and the stale flag are taken from the
+  // det_clk side only once the acknowledge has passed its synchronizer.
   always @(posedge ring_clk) begin
     if (take_packet)
       packet_command <= in_data;
@@ -187,10 +188,8 @@ module det_ring_station #(
 
     if (collecting & in_valid & (byte_count == 2'd2))
       packet_data <= in_data;
-    else if (bad_address | abort)
-      packet_data <= 8'd0;
-    else if (finish)
-      packet_data <= (packet_command[7] ? packet_data : read_data) & {8{~request_stale}};   // a write returns its own data
+    else if (finish & ~packet_command[7] & ~request_stale)
+      packet_data <= read_data;
 
     if (bad_address)
       packet_status <= NO_REGISTER;

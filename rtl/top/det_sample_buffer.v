@@ -9,6 +9,7 @@ module det_sample_buffer (
   input [77:0] write_data,
 
   input [7:0] read_request,
+  input [7:0] read_start,               // one of a window's first three words
   input [7:0] read_urgent,              // the feeder holds less than three words
   input [103:0] read_address,           // 13 bits per feeder
   output [7:0] read_grant,
@@ -53,11 +54,12 @@ module det_sample_buffer (
 
       // ROUND ROBIN
       // Search starts one past the last feeder served. A write takes the bank for the cycle.
-      // Urgent requests go first because a steady prefetch has many cycles of slack and a
-      // window's first words have almost none.
+      // A window's first words go first, then urgent requests, because a steady prefetch has
+      // many cycles of slack and a start has almost none.
       reg [2:0] last_served;
+      wire [7:0] start_asking = asking & read_start;
       wire [7:0] urgent_asking = asking & read_urgent;
-      wire [7:0] candidates = (|urgent_asking) ? urgent_asking : asking;
+      wire [7:0] candidates = (|start_asking) ? start_asking : ((|urgent_asking) ? urgent_asking : asking);
       wire [15:0] asking_twice = {candidates, candidates};
       wire [7:0] window = 8'(asking_twice >> (last_served + 3'd1));
       reg [2:0] offset;

@@ -27,6 +27,7 @@ module det_top (
   wire det_reset;
   wire ring_reset;
   wire det_reset_ring;
+  wire station_reset;
 
   det_reset u_reset (
     .det_clk(det_clk),
@@ -35,7 +36,8 @@ module det_top (
     .ring_rst_n(ring_rst_n),
     .det_reset(det_reset),
     .ring_reset(ring_reset),
-    .det_reset_ring(det_reset_ring)
+    .det_reset_ring(det_reset_ring),
+    .station_reset(station_reset)
   );
 
   // RING
@@ -64,6 +66,7 @@ module det_top (
     .ring_out_valid(ring_out_valid),
     .det_clk(det_clk),
     .det_reset(det_reset),
+    .station_reset(station_reset),
     .tile_cfg_valid(tile_cfg_valid),
     .tile_cfg_write(tile_cfg_write),
     .tile_cfg_addr(tile_cfg_addr),
@@ -183,6 +186,7 @@ module det_top (
 
   // SAMPLE BUFFER
   wire [7:0] read_request;
+  wire [7:0] read_start;
   wire [7:0] read_urgent;
   wire [103:0] read_address;
   wire [7:0] read_grant;
@@ -197,6 +201,7 @@ module det_top (
     .write_address(write_address),
     .write_data(write_data),
     .read_request(read_request),
+    .read_start(read_start),
     .read_urgent(read_urgent),
     .read_address(read_address),
     .read_grant(read_grant),
@@ -268,6 +273,7 @@ module det_top (
         .step_open(step_open),
         .step_limit(step_limit),
         .read_request(read_request[tile]),
+        .read_start(read_start[tile]),
         .read_urgent(read_urgent[tile]),
         .read_address(read_address[13*tile +: 13]),
         .read_grant(read_grant[tile]),

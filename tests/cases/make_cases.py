@@ -25,6 +25,7 @@ OP_RING_RESET = 0x13
 OP_RING_WAIT = 0x14
 OP_RING_SECOND = 0x15
 OP_RING_DET_PULSE = 0x16
+OP_RING_DET_CUT = 0x17
 OP_STEP = 0x20
 OP_SAMPLES = 0x21
 OP_PRIORS = 0x22
@@ -34,6 +35,7 @@ OP_BG_SAMPLES = 0x25
 OP_BG_WAIT = 0x26
 OP_BG_BEFORE = 0x27
 OP_BG_DONE = 0x28
+OP_BG_AROUND = 0x29
 OP_ALLOW = 0x30
 OP_WAIT_LLR = 0x31
 OP_SKIP_TO = 0x32
@@ -73,6 +75,15 @@ BEATS_PER_WINDOW = model.WINDOW_LLRS // LANES
 
 # Det cycles allowed per ring access in the watchdog estimate.
 RING_ACCESS_CYCLES = 600
+
+# A COMMIT lands within this many det cycles of ring_in taking its byte 3: one ring_clk cycle until
+# station 0 raises its request, the two-flop synchronizer on det_clk and the register write.
+COMMIT_LANDS = 48
+
+# A COMMIT is sent this many background beats before the first beat of the sector that it must land
+# in. ring_in takes its byte 3 from 29.8 to 38.3 det cycles after the BG_WAIT, so in continuous
+# traffic byte 3 falls 2 to 11 beats into the sector.
+PACKET_LEAD = 27
 
 
 def effective_windows(length):
@@ -239,9 +250,10 @@ class Case:
         del self.ops[mark:]
         return taken
 
-    def ring_access(self, command, address, data, status, expected_data, mask=0xFF):
+    def ring_access(self, command, address, data, status, expected_data, mask=0xFF, either=False):
         self.ring_accesses += 1
-        self.op(OP_RING_ACCESS, command, (address << 8) | data, (mask << 16) | (expected_data << 8) | status)
+        self.op(OP_RING_ACCESS, command, (address << 8) | data,
+                (int(either) << 24) | (mask << 16) | (expected_data << 8) | status)
 
     def write(self, station, address, value, status=None):
         value &= 0xFF
@@ -335,11 +347,19 @@ class Case:
     def short_reset_access(self, station, address, data=None, cycles=3):
         """A ring access with det_rst_n low for `cycles` det_clk cycles, starting one ring_clk edge after
         the station takes the last byte, which is when it raises its request. Station k takes a byte
-        k edges after station 0. The pulse fits between two ring_clk edges, so the station misses it
-        and still holds its request at release. A write when data is given, else a read."""
+        k edges after station 0. The pulse fits between two ring_clk edges, and the request still
+        stands at release, so the access ends 0x03. A write when data is given, else a read."""
         command = station if data is None else 0x80 | station
         self.op(OP_RING_DET_PULSE, 0, station + 1, cycles)
         self.ring_access(command, address, data or 0, IN_RESET, 0)
+        self.detector_reset()
+
+    def cut_write(self, station, address, data, cycles, delay):
+        """A write with det_rst_n low for `cycles` det_clk cycles from `delay` det_clk cycles after ring_in
+        takes its byte 3. It ends 0x03 with DATA 0x00, or 0x01 if the det_clk side finished it before the
+        reset, and the register keeps its reset value in both cases."""
+        self.op(OP_RING_DET_CUT, 0, delay, cycles)
+        self.ring_access(0x80 | station, address, data, IN_RESET, 0, either=True)
         self.detector_reset()
 
     def ring_wait(self, cycles):
@@ -401,6 +421,11 @@ class Case:
 
     def background_done(self):
         self.op(OP_BG_DONE)
+
+    def background_around(self, first, following, margin=COMMIT_LANDS):
+        """The last ring access must fall inside background beats first to following - 1, at least
+        `margin` det cycles ahead of beat `following`."""
+        self.op(OP_BG_AROUND, margin, 0, (first << 16) | following)
 
     # EXPECTED LLRS
 
@@ -489,8 +514,9 @@ class Case:
                   (OP_COUNT << 56) | (3 << 48) | len(self.passes),
                   (OP_WATCHDOG << 56) | watchdog]
         assert self.llrs, f"{self.name} expects no LLR beat"
-        assert len(self.samples) < 16384 and len(self.priors) < 8192
-        assert self.sample_sequence < 32768 and self.prior_sequence < 32768
+        assert len(self.samples) <= 32768 and len(self.priors) <= 8192
+        assert len(self.llrs) <= 32768 and len(self.passes) <= 1024
+        assert self.sample_sequence < 65536 and self.prior_sequence < 65536
         passes = [(entry["flags"] << 56) | (entry["beats"] << 40) | (entry["source_first"] << 20)
                   | entry["llr_first"] for entry in self.passes]
         llrs = [(int(end) << 36) | beat for beat, end in self.llrs]
@@ -1127,9 +1153,185 @@ def blank_tail():
     return case
 
 
+# START BUDGET
+
+# Background beats that a SECTOR_LEN_LO write may take, from the BG_WAIT before it to its response.
+LENGTH_WRITE_BEATS = 240
+
+# idle cycles before beat b, near the start of window 16 at beat 253
+WINDOW16_IDLES = {160: 4, 177: 1, 182: 5, 201: 1, 210: 2, 212: 3, 224: 2, 232: 5}
+
+
+def idle_det_reset(case, cycles=4):
+    """det_rst_n low for `cycles` det_clk cycles while no traffic runs. The next beat comes at R + 4."""
+    case.set_reset(0)
+    case.step(cycles)
+    case.set_reset(1)
+    case.step(4)
+    case.detector_reset()
+
+
+def spaced_sector(case, windows, idles, seed, fade=FADED):
+    """One sector in the foreground, continuous except for idles[b] idle cycles before beat b."""
+    values = channel_samples(seed, windows, fade)[0]
+    start = case.add_sample_beats(values)
+    case.first_pass(values, case.sample_sequence)
+    case.allow()
+    beat = 0
+    for before, cycles in sorted(idles.items()):
+        case.send_samples(start + beat, before - beat)
+        case.step(cycles)
+        beat = before
+    case.send_samples(start + beat, BEATS_PER_WINDOW * windows - beat)
+    case.wait_llr()
+
+
+def commit_stream(case, plan, seed, gaps=CONTINUOUS, gap_seed=1, lead=PACKET_LEAD):
+    """Back-to-back sectors in the background, plan = [(windows, sectors), ...].
+
+    The stream's first beat takes the first length. Every later length is written to SECTOR_LEN_LO
+    after the take before it, and its COMMIT lands inside the last sector of the segment before, so
+    that the segment's own first sector takes it.
+    """
+    assert case.pending["length"] == plan[0][0]
+    assert case.commit_request or case.committed["length"] == plan[0][0]
+    sectors = []
+    for windows, count in plan:
+        sectors += [channel_samples(seed + len(sectors) + index, windows, FADED)[0] for index in range(count)]
+    start = None
+    for values in sectors:
+        beat = case.add_sample_beats(values)
+        start = beat if start is None else start
+    first = case.sample_sequence
+
+    changes = []
+    beat = 0
+    index = 0
+    segment_start = 0
+    for segment, (windows, count) in enumerate(plan):
+        if segment:
+            previous_windows = plan[segment - 1][0]
+            carrier = beat - BEATS_PER_WINDOW * previous_windows
+            assert carrier - lead >= segment_start + 1 + LENGTH_WRITE_BEATS, (case.name, segment)
+            mark = len(case.ops)
+            case.write(0, SECTOR_LEN_LO, windows)
+            length_ops = case.take_ops(mark)
+            case.write(0, COMMIT, 1)
+            commit_ops = case.take_ops(mark)
+            changes.append((segment_start, length_ops, carrier, commit_ops, beat))
+            segment_start = beat
+        for _ in range(count):
+            case.first_pass(sectors[index], first + beat)
+            beat += len(sectors[index]) // LANES
+            index += 1
+
+    case.allow()
+    case.background_samples(start, beat, gaps, gap_seed)
+    for previous_take, length_ops, carrier, commit_ops, following in changes:
+        case.background_wait(previous_take + 1)
+        case.ops.extend(length_ops)
+        case.background_wait(carrier - lead)
+        case.ops.extend(commit_ops)
+        case.background_around(carrier, following)
+    case.background_done()
+    case.wait_llr()
+
+
+def change_plan(generator, changes, last):
+    """Lengths of 4 to 12 windows, each long enough for the next length's writes, then `last`."""
+    plan = []
+    windows = None
+    for _ in range(changes):
+        windows = generator.choice([length for length in range(4, 13) if length != windows])
+        needed = -(-(LENGTH_WRITE_BEATS + PACKET_LEAD + 1) // (BEATS_PER_WINDOW * windows))
+        plan.append((windows, 1 + needed + generator.randint(0, 1)))
+    plan.append((last, generator.randint(3, 6)))
+    return plan
+
+
+def start_budget():
+    case = Case("start_budget", 1111)
+
+    # eight short gaps before window 16 starts on tile 0
+    case.phase(1)
+    case.configure(length=20)
+    spaced_sector(case, 20, WINDOW16_IDLES, 11000)
+
+    # window 0 waits for beat 19, which completes the buffer word of position 111
+    case.phase(2)
+    idle_det_reset(case)
+    case.configure(length=20)
+    spaced_sector(case, 20, {19: 600}, 11001)
+
+    # four 8-window sectors, then 3-window sectors, all without a gap
+    case.phase(3)
+    idle_det_reset(case)
+    case.configure(bias_only_tiles(), length=8)
+    case.read(0, COMMIT, 1)
+    commit_stream(case, [(8, 4), (3, 8)], 11100)
+
+    # a new length every few hundred cycles without a gap
+    case.phase(4)
+    generator = random.Random(11202)
+    for stream, last in enumerate((1, 2, 3)):
+        plan = change_plan(generator, 8, last)
+        case.configure(length=plan[0][0])
+        commit_stream(case, plan, 11300 + 100 * stream)
+
+    # mixed lengths with dense, then sparse random gaps
+    case.phase(5)
+    generator = random.Random(11200)
+    for stream, (gaps, lead) in enumerate(((DENSE_GAPS, 3), (SPARSE_GAPS, 5))):
+        plan = change_plan(generator, 4, 2 + stream)
+        case.configure(length=plan[0][0])
+        commit_stream(case, plan, 11700 + 100 * stream, gaps, 71 + stream, lead)
+    case.step(100)
+    case.read_status(SECTOR_STORED)
+    case.finish()
+    return case
+
+
+# RING PULSE
+
+def ring_pulse():
+    case = Case("ring_pulse", 1212)
+
+    # a write to TAP9 of tile 5 with det_rst_n low for 4 cycles just before station 6 raises its request
+    case.phase(1)
+    case.cut_write(6, 0x09, 0xE1, 4, 47)
+    case.read(6, 0x09)
+
+    # pulses of 1 to 10 det_clk cycles from 6 to 49 cycles after byte 3. Station 6 takes byte 3 six
+    # ring_clk cycles after ring_in, and a pulse before cycle 42 can be over before it holds the packet,
+    # which it then serves as usual, so its sweep starts at 42.
+    case.phase(2)
+    for station, address, value, delays in ((0, SECTOR_LEN_LO, 0x21, range(6, 50)),
+                                            (1, 0x03, 0x5C, range(6, 50)),
+                                            (6, 0x09, 0xE1, range(42, 50))):
+        for cycles in (1, 2, 4, 10):
+            for delay in delays:
+                case.cut_write(station, address, value, cycles, delay)
+                case.read(station, address)
+    case.read_status(0)
+
+    # the detector still runs after the last pulse
+    case.phase(3)
+    case.configure(length=2)
+    values = channel_samples(12000, 2, FADED)[0]
+    start = case.add_sample_beats(values)
+    case.first_pass(values, case.sample_sequence)
+    case.allow()
+    case.send_samples(start, 2 * BEATS_PER_WINDOW)
+    case.wait_llr()
+    case.step(100)
+    case.read_status(SECTOR_STORED)
+    case.finish()
+    return case
+
+
 RUNS = {"workload": workload, "rerun": rerun, "sizes": sizes, "gaps": gaps, "det_reset": det_reset,
         "ring_reset": ring_reset, "registers": registers, "extremes": extremes, "collide": collide,
-        "blank_tail": blank_tail}
+        "blank_tail": blank_tail, "start_budget": start_budget, "ring_pulse": ring_pulse}
 
 
 def build(name):

@@ -15,14 +15,16 @@ The generator also prints the largest compared candidate pair and stored metric 
 | rerun | a 20-window sector, a rerun with decoder a-priori values, and a rerun with all-zero values that must repeat the first pass on other tiles. A prior beat during the first pass, a sample beat during the rerun and a prior beat past the rerun's last are dropped and set their STATUS bits |
 | sizes | a sector of SECTOR_LEN 511 (426 windows) followed back to back by nine sectors of SECTOR_LEN 0 (one window), then three 8-window and three 9-window sectors back to back |
 | gaps | short and long sample_valid gaps, among them 100 idle cycles right after a window's last output sample (inside its tail) and 250 idle cycles, then a rerun with prior gaps |
-| det_reset | det_rst_n pulsed in mid-sector while samples keep coming. The two beats after release are dropped, the third starts a sector of the reset length, and the reset values are read back. A second reset in mid-sector, with ring commands during it (STATUS 0x03), is followed by a prior beat in the first cycle after release, which is dropped with no LLR out. Two det_rst_n pulses of three det_clk cycles then fall inside one ring_clk cycle while a station waits on a write and on a read. The station misses them and answers 0x03 with DATA 0x00, and the registers read back their reset values. A fresh sector ends the run |
+| det_reset | det_rst_n pulsed in mid-sector while samples keep coming. The two beats after release are dropped, the third starts a sector of the reset length, and the reset values are read back. A second reset in mid-sector, with ring commands during it (STATUS 0x03), is followed by a prior beat in the first cycle after release, which is dropped with no LLR out. Two det_rst_n pulses of three det_clk cycles, each inside one ring_clk cycle, then come while a station waits on a write and on a read. The station answers 0x03 with DATA 0x00, and the registers read back their reset values. A fresh sector ends the run |
 | ring_reset | ring_rst_n in mid-packet, while a packet is forwarded and while a station waits on its access, all during LLR traffic. A byte one cycle before the first accepted cycle is dropped, and a packet in the first accepted cycle is served |
 | registers | reset values, absent registers (STATUS 0x02), packets for absent stations (returned unchanged with their gaps), write and read back of every register of every station. Every station gets a second packet while it holds a read and while it holds a write, and the second packet must be dropped whole. Coefficient writes during traffic change nothing until COMMIT, and COMMIT in mid-sector changes length, scale and coefficients from the next pass on |
 | extremes | full-scale samples, extreme taps and biases that differ per tile, scale 0xFF, a-priori values of -16 and 15, then constant and alternating full-scale sectors at scale 0x01 |
 | collide | a sample beat and a rerun-starting prior beat in the same cycle (the sample wins), the prior beat one cycle first (the rerun runs, the sample is dropped) and the sample beat one cycle first (the sector runs, the priors are dropped) |
 | blank_tail | sectors of 5 and 1 windows whose last samples are faded. The last LLR of such a pass must not be saturated |
+| start_budget | window starts against their start budget. A 20-window sector with idle cycles before beats 160 (4 cycles), 177 (1), 182 (5), 201 (1), 210 (2), 212 (3), 224 (2) and 232 (5). After a det reset, a 20-window sector with 600 idle cycles after beat 18. After another det reset, four 8-window sectors and then eight 3-window sectors without a gap. Three gapless streams whose length changes eight times among 4 to 12 windows and then to 1, 2 and 3 windows, and two such streams with four changes in gap modes 2 and 1. Each COMMIT lands inside the sector before the one that takes it (BG_AROUND) |
+| ring_pulse | a write to TAP9 of tile 5 cut by a det_rst_n pulse of 4 det_clk cycles 47 cycles after ring_in takes byte 3, then writes to stations 0, 1 and 6 cut by pulses of 1, 2, 4 and 10 det_clk cycles 6 to 49 cycles after byte 3 (42 to 49 on station 6). Each write must end 0x03 with DATA 0x00 or 0x01 with its own DATA, and a read right after it must return the reset value. A 2-window sector ends the run |
 
-The test channel of the model saturates nearly every LLR, because all 8L survivors agree 16 steps back. Most sectors are therefore faded (samples divided by 3 against the coefficients), which keeps a third or more of the LLRs below 31 and exercises the reliability path. Apart from workload, registers and extremes, the runs use bias-only coefficients (12 ring writes per tile instead of 32), because each ring access costs about 175 det_clk cycles of simulation.
+The test channel of the model saturates nearly every LLR, because all 8L survivors agree 16 steps back. Most sectors are therefore faded (samples divided by 3 against the coefficients), which keeps a third or more of the LLRs below 31 and exercises the reliability path. Apart from workload, registers and extremes, the runs use bias-only coefficients (12 ring writes per tile instead of 32), because each ring access costs about 175 det_clk cycles of simulation. The first two sectors of start_budget and the sector of ring_pulse keep the all-zero reset coefficients, so their LLRs are all 0 and only their timing is checked.
 
 ## Files
 
@@ -42,13 +44,14 @@ ctrl.hex starts with a header (code 0x01 with c = 0x4E454D4F, then the line coun
 
 | code | name | operation |
 |---|---|---|
-| 0x10 | RING_ACCESS | packet a (CMD), b[15:8] (ADDR), b[7:0] (DATA); expects STATUS c[7:0] and DATA & c[23:16] == c[15:8] |
+| 0x10 | RING_ACCESS | packet a (CMD), b[15:8] (ADDR), b[7:0] (DATA); expects STATUS c[7:0] and DATA & c[23:16] == c[15:8]. With c[24] set, STATUS 0x01 with DATA b[7:0] is accepted as well |
 | 0x11 | RING_PASS | packet c for an absent station, with b[4i+3:4i] idle cycles after byte i; expects it back unchanged with the same gaps |
 | 0x12 | RING_BYTES | a bytes of c with no response expected. b[0] keeps ring_in_valid high into the next packet, b[1] tolerates responses until the next ring reset |
 | 0x13 | RING_RESET | ring_rst_n low for c ring_clk cycles |
 | 0x14 | RING_WAIT | c ring_clk cycles |
 | 0x15 | RING_SECOND | packet a (CMD), b[15:8] (ADDR), b[7:0] (DATA), sent c idle ring_clk cycles after the last byte of the next RING_ACCESS. It must never come back, and that access must return as usual |
 | 0x16 | RING_DET_PULSE | det_rst_n low for c det_clk cycles during the next RING_ACCESS, from the first det_clk falling edge after ring_clk edge b, counted from the edge at which station 0 takes its last byte. Fails unless the pulse has passed the det_clk synchronizer before the following ring_clk edge |
+| 0x17 | RING_DET_CUT | det_rst_n low for c det_clk cycles during the next RING_ACCESS, from the det_clk falling edge after the b-th rising det_clk edge that follows the ring_clk edge at which ring_in takes byte 3 |
 | 0x20 | STEP | c idle det_clk cycles |
 | 0x21 | SAMPLES | sample beats c[31:16] onwards, c[15:0] of them, gap mode a, gap seed b |
 | 0x22 | PRIORS | the same for prior beats |
@@ -58,6 +61,7 @@ ctrl.hex starts with a header (code 0x01 with c = 0x4E454D4F, then the line coun
 | 0x26 | BG_WAIT | wait until the background stream has sent c beats |
 | 0x27 | BG_BEFORE | fail unless background beat c is still unsent (a ring access meant to land inside one sector) |
 | 0x28 | BG_DONE | wait for the background stream to end |
+| 0x29 | BG_AROUND | fail unless background beat c[31:16] was taken by the edge at which ring_in took byte 3 of the last RING_ACCESS, and beat c[15:0] a det_clk cycles or more after that edge (a COMMIT meant to be taken by beat c[15:0]) |
 | 0x30 | ALLOW | LLR beats up to line c of llr.hex may come out |
 | 0x31 | WAIT_LLR | wait until line c is reached |
 | 0x32 | SKIP_TO | after a det reset, continue at line c |
@@ -73,17 +77,19 @@ Gap mode 0 is continuous. Mode 1 leaves 1 to 4 idle cycles after one beat in eig
 The bench drives every input at the falling edge before the rising edge that samples it, and reads the outputs at the falling edge after the rising edge that launched them. det_clk runs at the period of `+period_ns` and ring_clk at 10 ns, offset by 3.37 ns.
 
 - A beat driven in the cycle of rising edge E after det_rst_n was released before edge R counts as taken only from E = R + 2 on. The det_reset run drives beats at R, R + 1 and R + 2, and only the third is expected to start the sector.
-- Latency is counted from the edge that takes an input beat to the edge that launches its LLR beat. Idle input cycles between that beat and the last beat that its window needs (window w needs beats up to 16w + 18 of its pass) are subtracted, since no detector can finish the window earlier. In continuous traffic this is the plain latency. Every run fails above 160 cycles. A rerun's latency is counted from its prior beats.
+- Latency is counted from the edge that takes an input beat to the edge that launches its LLR beat. Idle input cycles between that beat and the last beat that its window needs are subtracted, since no detector can finish the window earlier. In continuous traffic this is the plain latency. Every run fails above 160 cycles. A rerun's latency is counted from its prior beats.
+- In a first pass window w steps on whole buffer words of five samples, so it needs the beat that completes the word of position 96w + 111. Every sector starts on a word boundary, so this is beat 16w + 19 when w mod 5 is 0 or 4 and beat 16w + 18 otherwise. In a rerun window w needs prior beat 16w + 18. The last window of a pass needs the pass's last beat.
 - Inside a pass, llr_valid must not drop before an LLR beat if the input beats of the pass, from its first up to the last one that the beat's window needs, were taken on consecutive cycles. The first beat of a pass must follow the last beat of the previous pass in the next cycle if the previous pass's input had no gap and the new pass's input began in the cycle after it. The rule follows Nemophila-DET Interface, section Sectors and passes, and holds in every run.
 - llr_per_kcycle is the number of LLRs checked, times 1000, over the cycles from the first LLR beat to the last, both included. Gapless output gives exactly 6000.
 - llr_sector_end must be low whenever llr_valid is low.
 - A response must come back on four consecutive ring_clk cycles, with CMD and ADDR unchanged. A write that succeeds returns its DATA unchanged.
 - Ring accesses that must land inside a given sector are checked against the background stream (BG_BEFORE). A failure there means that the ring has become slower than the case allows, not that the LLRs are wrong.
+- We assume that a COMMIT acts within 48 det_clk cycles of the edge at which ring_in takes its byte 3. This covers the ring_clk cycle until station 0 raises its request, the det_clk synchronizer and the register write, about 12 cycles in all. start_budget sends each COMMIT 27 background beats (3 or 5 in gap modes 2 and 1) before the first beat of the sector that it must land in, and BG_AROUND checks where byte 3 fell. That sector needs 4 windows or more, so the streams change among 4 to 12 windows and end on 1 to 3.
 - After a ring reset released before edge R, the first byte is accepted at R + 2. The ring_reset run sends a junk byte at R + 1 and a packet from R + 2 on, and every other packet after a ring reset waits two idle cycles.
 - A packet cut by a ring reset may or may not have taken effect, so it writes the value that is already pending. Response bytes of such a packet are tolerated until the reset, and none may appear after it.
 - After a det reset the a-priori beat of the det_reset run is driven at R + 2 only. A beat at R + 1 is refused by the port, and whether that sets PRIOR_DROPPED is left open, so no case depends on it.
 - STATUS is read only when no pass runs, so PASS_RUNNING is always expected low.
-- A det_rst_n pulse that ends between two ring_clk edges is never seen by the stations (Nemophila-DET Interface, section Resets). Station k takes a byte k ring_clk edges after station 0 and raises its request one edge after the last byte, so the det_reset run starts its short pulses at edge k + 1. The request is then still standing at release and is answered 0x03 without an access.
+- The stations see every det_rst_n pulse, however short, because the det_clk side keeps the reset announced to the ring side until the ring side has echoed it. A ring access waiting at the pulse ends 0x03 (0x01 if the det_clk side had finished it before), and nothing lands after the reset. Station k takes a byte k ring_clk edges after station 0 and raises its request one edge after the last byte. The det_reset run starts its short pulses at edge k + 1, while the request stands. A pulse in ring_pulse that comes before station 6 holds its packet can be over before the station takes it, and the station then serves the packet as usual, so station 6 is swept only from 42 det_clk cycles after byte 3.
 
 ## Tile testbench
 
