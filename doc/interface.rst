@@ -217,9 +217,15 @@ Every pass gives 16W LLR beats in position order, and llr_sector_end is high
 on the last. Passes leave in the order they started and never interleave.
 With back-to-back sectors and no gap in sample_valid, llr_valid has no gap
 from the first LLR beat to the last, at 6 LLRs per cycle. A gap in
-sample_valid or prior_valid pauses llr_valid later. Every LLR leaves at most
-160 det_clk cycles after the beat that carried its sample (in a rerun, its
-prior beat).
+sample_valid or prior_valid pauses llr_valid later.
+
+Every LLR leaves at most 160 det_clk cycles after the beat that carried its
+sample (in a rerun, its prior beat). Idle input cycles between that beat and
+the last beat that its window waits for are not counted. LLR beat b belongs to
+window w = floor(b/16). In a first pass window w waits for the beat that
+completes the five-sample buffer word holding position 96w+111, which is beat
+16w+18, or beat 16w+19 when w mod 5 is 0 or 4. In a rerun it waits for prior
+beat 16w+18. The last window of a pass waits for the pass's last beat.
 
 
 Ring

@@ -1174,9 +1174,13 @@ Latency
 -------
 
 The limit is 160 det_clk cycles from the edge that takes a sample beat to the
-edge that launches its LLR beat. In continuous traffic every LLR has the same
-latency, because output beat j of window w holds the positions of sample beat
-16w+j and leaves j cycles after beat 0. For a window w >= 1 the parts are:
+edge that launches its LLR beat, less the idle input cycles between the sample
+beat and the last beat that its window waits for (Nemophila-DET Interface,
+section Sectors and passes). In a first pass that beat can be one later than
+the beat of the window's last position, because a feeder steps on whole buffer
+words of five samples. In continuous traffic every LLR has the same latency,
+because output beat j of window w holds the positions of sample beat 16w+j and
+leaves j cycles after beat 0. For a window w >= 1 the parts are:
 
 .. list-table::
    :header-rows: 1
