@@ -214,10 +214,11 @@ A rerun takes 16W prior beats, with W the stored sector's own length. Prior
 beat b carries the a-priori values of positions 6b to 6b+5.
 
 Every pass gives 16W LLR beats in position order, and llr_sector_end is high
-on the last. Passes leave in the order they started and never interleave.
-With back-to-back sectors and no gap in sample_valid, llr_valid has no gap
-from the first LLR beat to the last, at 6 LLRs per cycle. A gap in
-sample_valid or prior_valid pauses llr_valid later.
+on the last. A first pass is over for a beat at the edge after the one that
+launches its last LLR beat, and a rerun one edge later. Passes leave in the
+order they started and never interleave. With back-to-back sectors and no gap
+in sample_valid, llr_valid has no gap from the first LLR beat to the last, at
+6 LLRs per cycle. A gap in sample_valid or prior_valid pauses llr_valid later.
 
 Every LLR leaves at most 160 det_clk cycles after the beat that carried its
 sample (in a rerun, its prior beat). Idle input cycles between that beat and
@@ -462,8 +463,8 @@ below. Where the table gives no outcome the order is free.
    * - prior beat during a first pass (a sector open or its LLRs pending)
      - Dropped, PRIOR_DROPPED set. The pass is not affected.
    * - prior beat during a rerun
-     - The first 16W prior beats are the rerun's. Later ones, while its LLRs
-       are still pending, are dropped and set PRIOR_DROPPED.
+     - The first 16W prior beats are the rerun's. Later ones, until the rerun
+       is over, are dropped and set PRIOR_DROPPED.
    * - sample beat during a rerun
      - Dropped, SAMPLE_DROPPED set. The stored sector and the stored flag are
        not changed.
@@ -472,8 +473,14 @@ below. Where the table gives no outcome the order is free.
        dropped with PRIOR_DROPPED, and so is the rest of that rerun. The
        stored flag is cleared.
    * - prior beat starts a rerun, sample beat one cycle later
-     - The rerun runs. The sample beat and every sample beat until the
-       rerun's last LLR has left are dropped, with SAMPLE_DROPPED.
+     - The rerun runs. The sample beat and every sample beat until the rerun
+       is over are dropped, with SAMPLE_DROPPED.
+   * - prior beat at the end of a first pass
+     - Let X be the edge that launches the pass's last LLR beat. A prior beat
+       at X is dropped with PRIOR_DROPPED, and one at X+1 can start a rerun.
+   * - sample or prior beat at the end of a rerun
+     - With X as above, a beat at X+1 is dropped with SAMPLE_DROPPED or
+       PRIOR_DROPPED. Beats from X+2 on are taken.
    * - sample beat, prior beat one cycle later
      - The sample beat opens a sector, so the prior beat is dropped with
        PRIOR_DROPPED.

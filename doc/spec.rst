@@ -652,7 +652,9 @@ Passes
 ------
 
 A pass is the first pass of a sector or a rerun. It runs from its first beat
-until its last LLR beat (the one with llr_sector_end) has left.
+until its last LLR beat (the one with llr_sector_end) has left. The edge at
+which a beat first finds it over is given in the Nemophila-DET Interface,
+section Sectors and passes.
 
 - A sample beat is taken unless a rerun is running, in which case it is
   dropped and STATUS.SAMPLE_DROPPED is set. A sample beat when no sector is
