@@ -305,6 +305,23 @@ The host keeps one packet in the ring at a time and waits for its response at
 ring_out before sending the next. While a station holds a packet, any packet
 whose first byte reaches it is dropped whole and never returns.
 
+We count an answer's time from the edge at which ring_in takes byte 3 to the
+edge that launches the first answer byte on ring_out. An access takes 12
+ring_clk cycles plus its det_clk part, whichever station answers, because the
+packet and its answer together pass the other eight stations at one cycle
+each and the addressed station adds 4 cycles of its own. The det_clk part runs
+from the station's request to the first ring_clk edge that samples the
+acknowledge. It is 7 det_clk cycles (two synchronizer flops, a start cycle and
+4 cycles of register access) rounded up to whole ring_clk cycles, and one
+cycle more when a synchronizer resolves late. An access therefore answers
+after 13 cycles with det_clk at 850 MHz, and after at most 20 cycles (200 ns)
+for any running det_clk from 100 to 850 MHz.
+
+Status 0x02 takes 9 cycles, and status 0x03 takes 10 cycles when the station
+already sees the det_clk domain in reset as it takes byte 3. A det_clk reset
+during the access also ends it within 20 cycles, so a host that has no answer
+after 20 cycles can take the packet as lost.
+
 
 Registers
 =========
