@@ -46,13 +46,17 @@ Clocks and resets
    * - Pin
      - What the SoC provides
    * - det_clk
-     - the media rate divided by six, 850 MHz in func
+     - the media rate divided by six, 100 to 850 MHz in func
    * - ring_clk
      - 100 MHz, asynchronous to det_clk
    * - det_rst_n
      - reset of the det_clk domain, asynchronous, active low
    * - ring_rst_n
      - reset of the ring_clk domain, asynchronous, active low
+
+ring_clk may stop while no packet is in the ring. det_clk may stop while no
+pass runs and no beat comes, and a ring access to a register of stations
+0 to 8 then waits until it runs again.
 
 Both clocks must run while a reset is low. Each reset pin is synchronized
 inside by two flops of its own domain, so it needs no timing relation to
@@ -100,7 +104,7 @@ Scan
      - ring_clk
    * - func
      - 0
-     - 850 MHz
+     - 100 to 850 MHz
      - 100 MHz
    * - shift
      - 1

@@ -80,7 +80,7 @@ Ports of det_top
      - in
      - 1
      -
-     - detector clock, 850 MHz in func
+     - detector clock, 100 to 850 MHz in func
    * - det_rst_n
      - in
      - 1
