@@ -576,7 +576,8 @@ no port width depends on it.
    * - det_rst
      - in
      - 1
-     - synchronous reset, active high, from the top's registered tree
+     - synchronous reset, active high, from the top's registered tree. det_rst
+       in cycle r removes every LLR due from cycle r+2 on.
    * - scan_en
      - in
      - 1
@@ -652,16 +653,18 @@ no port width depends on it.
      - out
      - 8
      - pending value at cfg_addr, valid 3 cycles after cfg_valid at the pins
-       and held until the next read
+       and held until the next read. Reads can come in consecutive cycles.
    * - cfg_commit
      - in
      - 1
-     - copy all 32 pending coefficients into the committed set
+     - copy all 32 pending coefficients into the committed set. A write in the
+       same cycle is not part of the commit and stays pending. A commit
+       counts for every window whose feed_start comes in a later cycle.
    * - cfg_scale
      - in
      - 8
-     - the top's committed LLR scale, copied into the working set at
-       feed_start
+     - the top's committed LLR scale. A window takes the value in the cycle
+       of its feed_start.
    * - llr_valid
      - out
      - 1
