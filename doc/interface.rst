@@ -80,7 +80,7 @@ Ports of det_top
      - in
      - 1
      -
-     - detector clock, 850 MHz in func
+     - detector clock, 100 to 850 MHz in func
    * - det_rst_n
      - in
      - 1
@@ -214,12 +214,19 @@ A rerun takes 16W prior beats, with W the stored sector's own length. Prior
 beat b carries the a-priori values of positions 6b to 6b+5.
 
 Every pass gives 16W LLR beats in position order, and llr_sector_end is high
-on the last. Passes leave in the order they started and never interleave.
-With back-to-back sectors and no gap in sample_valid, llr_valid has no gap
-from the first LLR beat to the last, at 6 LLRs per cycle. A gap in
-sample_valid or prior_valid pauses llr_valid later. Every LLR leaves at most
-160 det_clk cycles after the beat that carried its sample (in a rerun, its
-prior beat).
+on the last. A first pass is over for a beat at the edge after the one that
+launches its last LLR beat, and a rerun one edge later. Passes leave in the
+order they started and never interleave. With back-to-back sectors and no gap
+in sample_valid, llr_valid has no gap from the first LLR beat to the last, at
+6 LLRs per cycle. A gap in sample_valid or prior_valid pauses llr_valid later.
+
+Every LLR leaves at most 160 det_clk cycles after the beat that carried its
+sample (in a rerun, its prior beat). Idle input cycles between that beat and
+the last beat that its window waits for are not counted. LLR beat b belongs to
+window w = floor(b/16). In a first pass window w waits for the beat that
+completes the five-sample buffer word holding position 96w+111, which is beat
+16w+18, or beat 16w+19 when w mod 5 is 0 or 4. In a rerun it waits for prior
+beat 16w+18. The last window of a pass waits for the pass's last beat.
 
 
 Ring
@@ -297,6 +304,23 @@ four response bytes on four consecutive ring_clk cycles. ring_out_data is
 The host keeps one packet in the ring at a time and waits for its response at
 ring_out before sending the next. While a station holds a packet, any packet
 whose first byte reaches it is dropped whole and never returns.
+
+We count an answer's time from the edge at which ring_in takes byte 3 to the
+edge that launches the first answer byte on ring_out. An access takes 12
+ring_clk cycles plus its det_clk part, whichever station answers, because the
+packet and its answer together pass the other eight stations at one cycle
+each and the addressed station adds 4 cycles of its own. The det_clk part runs
+from the station's request to the first ring_clk edge that samples the
+acknowledge. It is 7 det_clk cycles (two synchronizer flops, a start cycle and
+4 cycles of register access) rounded up to whole ring_clk cycles, and one
+cycle more when a synchronizer resolves late. An access therefore answers
+after 13 cycles with det_clk at 850 MHz, and after at most 20 cycles (200 ns)
+for any running det_clk from 100 to 850 MHz.
+
+Status 0x02 takes 9 cycles, and status 0x03 takes 10 cycles when the station
+already sees the det_clk domain in reset as it takes byte 3. A det_clk reset
+during the access also ends it within 20 cycles, so a host that has no answer
+after 20 cycles can take the packet as lost.
 
 
 Registers
@@ -462,8 +486,8 @@ below. Where the table gives no outcome the order is free.
    * - prior beat during a first pass (a sector open or its LLRs pending)
      - Dropped, PRIOR_DROPPED set. The pass is not affected.
    * - prior beat during a rerun
-     - The first 16W prior beats are the rerun's. Later ones, while its LLRs
-       are still pending, are dropped and set PRIOR_DROPPED.
+     - The first 16W prior beats are the rerun's. Later ones, until the rerun
+       is over, are dropped and set PRIOR_DROPPED.
    * - sample beat during a rerun
      - Dropped, SAMPLE_DROPPED set. The stored sector and the stored flag are
        not changed.
@@ -472,8 +496,14 @@ below. Where the table gives no outcome the order is free.
        dropped with PRIOR_DROPPED, and so is the rest of that rerun. The
        stored flag is cleared.
    * - prior beat starts a rerun, sample beat one cycle later
-     - The rerun runs. The sample beat and every sample beat until the
-       rerun's last LLR has left are dropped, with SAMPLE_DROPPED.
+     - The rerun runs. The sample beat and every sample beat until the rerun
+       is over are dropped, with SAMPLE_DROPPED.
+   * - prior beat at the end of a first pass
+     - Let X be the edge that launches the pass's last LLR beat. A prior beat
+       at X is dropped with PRIOR_DROPPED, and one at X+1 can start a rerun.
+   * - sample or prior beat at the end of a rerun
+     - With X as above, a beat at X+1 is dropped with SAMPLE_DROPPED or
+       PRIOR_DROPPED. Beats from X+2 on are taken.
    * - sample beat, prior beat one cycle later
      - The sample beat opens a sector, so the prior beat is dropped with
        PRIOR_DROPPED.
@@ -552,7 +582,8 @@ no port width depends on it.
    * - det_rst
      - in
      - 1
-     - synchronous reset, active high, from the top's registered tree
+     - synchronous reset, active high, from the top's registered tree. det_rst
+       in cycle r removes every LLR due from cycle r+2 on.
    * - scan_en
      - in
      - 1
@@ -628,16 +659,18 @@ no port width depends on it.
      - out
      - 8
      - pending value at cfg_addr, valid 3 cycles after cfg_valid at the pins
-       and held until the next read
+       and held until the next read. Reads can come in consecutive cycles.
    * - cfg_commit
      - in
      - 1
-     - copy all 32 pending coefficients into the committed set
+     - copy all 32 pending coefficients into the committed set. A write in the
+       same cycle is not part of the commit and stays pending. A commit
+       counts for every window whose feed_start comes in a later cycle.
    * - cfg_scale
      - in
      - 8
-     - the top's committed LLR scale, copied into the working set at
-       feed_start
+     - the top's committed LLR scale. A window takes the value in the cycle
+       of its feed_start.
    * - llr_valid
      - out
      - 1

@@ -679,7 +679,9 @@ Passes
 ------
 
 A pass is the first pass of a sector or a rerun. It runs from its first beat
-until its last LLR beat (the one with llr_sector_end) has left.
+until its last LLR beat (the one with llr_sector_end) has left. The edge at
+which a beat first finds it over is given in the Nemophila-DET Interface,
+section Sectors and passes.
 
 - A sample beat is taken unless a rerun is running, in which case it is
   dropped and STATUS.SAMPLE_DROPPED is set. A sample beat when no sector is
@@ -1215,9 +1217,13 @@ Latency
 -------
 
 The limit is 160 det_clk cycles from the edge that takes a sample beat to the
-edge that launches its LLR beat. In continuous traffic every LLR has the same
-latency, because output beat j of window w holds the positions of sample beat
-16w+j and leaves j cycles after beat 0. For a window w >= 1 the parts are:
+edge that launches its LLR beat, less the idle input cycles between the sample
+beat and the last beat that its window waits for (Nemophila-DET Interface,
+section Sectors and passes). In a first pass that beat can be one later than
+the beat of the window's last position, because a feeder steps on whole buffer
+words of five samples. In continuous traffic every LLR has the same latency,
+because output beat j of window w holds the positions of sample beat 16w+j and
+leaves j cycles after beat 0. For a window w >= 1 the parts are:
 
 .. list-table::
    :header-rows: 1
