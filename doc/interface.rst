@@ -319,8 +319,10 @@ for any running det_clk from 100 to 850 MHz.
 
 Status 0x02 takes 9 cycles, and status 0x03 takes 10 cycles when the station
 already sees the det_clk domain in reset as it takes byte 3. A det_clk reset
-during the access also ends it within 20 cycles, so a host that has no answer
-after 20 cycles can take the packet as lost.
+during the access ends it too, at most 24 cycles after the det_clk edge that
+first samples det_rst_n low. A host that has no answer 20 cycles after byte 3,
+and 24 cycles after the start of any det_rst_n pulse, can take the packet as
+lost.
 
 
 Registers
