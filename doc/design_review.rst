@@ -10,7 +10,10 @@ now in the Nemophila-DET Specification, and the test or run that covers it.
 R1 to R10 come from the review of the plan, S1 to S3 from the review of
 the refined plan, and C1 to C6 from the review of the top's clock
 distribution, which replaced the first pass's stock tree. D1 was found while the schedule proof was written, and D2
-in the reference model's test channel. Both are fixed.
+in the reference model's test channel. D3 and D4 were found by directed
+simulations of det_top after its layout had been signed off. All four are
+fixed. E1 to E6 come from the review of the fixes for D3 and D4, which worked
+its cases on cycle models written from the specification alone.
 
 Testbench runs are named by their +test value. All twelve runs pass on the
 current RTL (signoff run --only design,bench), and every run compares every
@@ -73,7 +76,7 @@ on any RTL assertion. "Passes in" names the runs that check an item, and
      - Bit-exact comparison in every run. In run rerun the same sector on a
        first pass and on a rerun with zero a-priori values (other tiles)
        gives equal LLRs.
-     - passes in all ten runs
+     - passes in all twelve runs
    * - R5
      - The modulo bound was stated on stored metrics only. Stored metrics
        1000 apart with a branch difference of 100 are 1100 apart, which reads
@@ -125,7 +128,7 @@ on any RTL assertion. "Passes in" names the runs that check an item, and
      - Cell counts of det_tile from the flow's synthesis at SS, buffers
        and ties aside, before scan and clock tree (run
        det_tile_list_size): 33,614 at L = 4, 28,999 at L = 3 and 24,835 at
-       L = 2. L = 3 is nearest, so LIST_SIZE is 3, and all ten runs pass
+       L = 2. L = 3 is nearest, so LIST_SIZE is 3, and all twelve runs pass
        at L = 3.
      - measured
    * - R9
@@ -194,8 +197,8 @@ on any RTL assertion. "Passes in" names the runs that check an item, and
        with feed_start, every feed beat is a step, and a window is exactly
        112 or 128 feed beats, so the schedule's equality holds.
      - R1 assertions in det_feeder and det_tile, which never fire in any of
-       the ten runs. Runs sizes and workload in particular.
-     - fixed, passes in all ten runs
+       the twelve runs. Runs sizes and workload in particular.
+     - fixed, passes in all twelve runs
    * - D2
      - LLRs saturate whenever no kept entry disagrees. The model gave +31 or
        -31 for about 99.8% of LLRs at ordinary noise, and wrong decisions
@@ -207,7 +210,104 @@ on any RTL assertion. "Passes in" names the runs that check an item, and
        (model/test_model.py, 14 checks, all pass) checks the rule for both
        decisions and at saturation, and the model checks every bound
        against its unwrapped value.
-     - fixed, passes in all ten runs and in the self-test
+     - fixed, passes in all twelve runs and in the self-test
+   * - D3
+     - A window's first words were urgent only while its feeder held fewer
+       than three words. The tile's previous window can belong to a sector of
+       another length and still hold three store slots when P and Q are
+       requested, and with short input gaps two feeders' delayed steady
+       requests shared the urgent class. After four 8-window sectors and then
+       3-window sectors without a gap, P and Q of window 36 waited 5 cycles
+       against 3, and a 20-window sector with eight short gaps made window
+       16 miss its start. R2 fired, and without the assertions llr_valid
+       showed gaps and latency rose to 145.
+     - high
+     - A window's first three requests are start requests, which every bank
+       serves before any other read. The specification (Start delay,
+       Feeders) derives the budget from the previous window's slot use for
+       every lane of its last position.
+     - Run start_budget (these cases, streams whose length changes every few
+       hundred cycles, gap modes 1 and 2), R2 in every run.
+     - fixed, passes in all twelve runs
+   * - D4
+     - A det_rst_n pulse shorter than a ring_clk cycle let the det_clk side
+       leave its reset and arm before a station's request rose, while the
+       ring side saw the reset one ring_clk edge later and aborted. A write
+       of 0xE1 to TAP9 of tile 5, cut 47 det_clk cycles after byte 3 by a
+       pulse of 4 cycles, was answered 0x03 and read back 0xE1.
+     - high
+     - det_reset keeps the reset announced to the ring side until the ring
+       side has echoed it, and the stations' det_clk side stays in reset
+       until then. An abort leaves the access fields unchanged.
+     - Run ring_pulse (pulses of 1 to 10 det_clk cycles at offsets 6 to 49
+       on stations 0, 1 and 6, each followed by a read-back), run
+       det_reset.
+     - fixed, passes in all twelve runs
+   * - E1
+     - The Feeders section bounded a steady request's wait by three feeders
+       on a bank. After sectors of 7, 2, 1, 2 and 3 windows five feeders
+       asked one bank within 8 cycles, and the eighth word of window 11
+       waited 7 cycles. The stated 6 was also short by one for three reads
+       and a write every other cycle.
+     - medium
+     - No change to the arbitration. The specification gives the 7-cycle
+       bound within a sector and states that the three requests with less
+       slack (E2, E3 and the fourth word of an o = 4 window) have no proof
+       and rest on simulation. The cycle model saw no miss in about 200,000
+       cases, with at least 1 cycle to spare.
+     - R2 in every bench run, run start_budget.
+     - open: no proof
+   * - E2
+     - The claim that the previous window requests its last word by T-5
+       ignored the single pending request. After sectors of 6, 2 and 5
+       windows that request went out at T-3 and was granted at T, and with
+       the 7-cycle bound of E1 it could be granted at T+4, which would make
+       Q of an o = 4 window late.
+     - medium
+     - The specification states the premise (granted by T+2) and that it
+       rests on simulation. The cycle model never saw a grant after T.
+     - R2 in every bench run, run start_budget.
+     - open: no proof
+   * - E3
+     - A word requested as soon as it is written after an input gap has 3
+       cycles of bank wait, not the fourth word's 6. Sectors of 3, 1, 2
+       and 4 windows with a 9-cycle gap after beat 14 give such a word.
+     - medium
+     - As E1. The cycle model saw such words wait at most 2 cycles.
+     - R2 in every bench run; gap modes 1 and 2 in run start_budget.
+     - open: no proof
+   * - E4
+     - In a reading of the plan where the echo is the ring side's
+       synchronizer output and the request falls one edge later, the
+       det_clk side left reset, saw a request still high and wrote the
+       register of a packet then answered 0x03, for short pulses and long
+       resets.
+     - high
+     - No change to the RTL, which registers the echo at the edge at which
+       it drops the request, never raises a request while it sees announce,
+       and needs a low request after reset. The specification (Resets) now
+       states these rules.
+     - Run ring_pulse, with every write followed by a read-back, and run
+       det_reset.
+     - closed by the stated rules
+   * - E5
+     - In a reading of the plan where the reset clears the station's read
+       data, an acknowledge that reached the ring side just before a reset
+       was answered 0x01 with DATA 0x00.
+     - high
+     - No change to the RTL, whose read data and stale flag registers have
+       no reset. The specification (Resets) states it.
+     - Run det_reset (a read waiting at two short pulses).
+     - closed by the stated rule
+   * - E6
+     - A det_rst_n pulse shorter than a cycle that falls between two edges
+       is never sampled low, so it resets nothing, against the Interface's
+       sentence that a shorter pulse still resets the det_clk domain.
+     - medium
+     - The Interface (Edge rule) promises this only for a pulse that is
+       sampled low at one det_clk edge or more.
+     - None needed; a pulse that no edge samples has no effect.
+     - fixed in the Interface
    * - C1
      - An SRAM clock pin (25 fF, the load of about 50 flops) hung on a leaf
        net of about 20 flops raises that net's slew from 39 to 97 ps at TT,

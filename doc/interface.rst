@@ -437,7 +437,8 @@ The same rule holds for ring_rst_n, ring_in_valid and ring_out_valid on
 ring_clk.
 
 Each reset pin must stay low for at least 40 ns (four ring_clk cycles). A
-shorter det_rst_n pulse still resets the det_clk domain, and the stations
+shorter det_rst_n pulse that is sampled low at one det_clk edge or more still
+resets the det_clk domain, and the stations
 still see it, because the det_clk side keeps a reset announced to the ring side
 until the ring side has echoed it, and no station makes an access until then.
 A ring access waiting at that moment (its station has taken byte 3 and not

@@ -372,7 +372,8 @@ the command word P, and the step's own sample is lane o+1 of P, or lane 0 of
 the next word Q when o = 4. The feeder reads both from its store in the same
 cycle. A word whose request is registered at edge R and waits w cycles for its
 bank is stored at R+w+3 and can be in the feed register at R+w+4. P is
-requested at T+3 and Q by T+5 (see Feeders), so D = 11 holds while P waits at
+requested at T+3 and Q by T+5 once the previous window's last request has
+been granted by T+2 (see Feeders), so D = 11 holds while P waits at
 most 4 cycles and Q at most 2. A window's first words are served before every
 other read and wait at most 1 cycle, for a write.
 
@@ -495,11 +496,11 @@ busy tile) and at most one step a cycle, so after edge T+t it has at most
 10-t steps left. Whatever the lane of its last position, those steps span at
 most three words after T+2, two after T+4 and one after T+9. The previous
 window can belong to a sector of another length, so this bound, and not the
-lane o, limits the free slots. The previous window requests its last word
-when at most three words are left to it, by T-5, so the new window's fetch
-starts at T+2. Its first three words are requested at T+3 (P), by T+5 (Q) and
-by T+10 (the third word), or one cycle after the previous grant if that is
-later.
+lane o, limits the free slots. The new window's fetch starts at T+2 once the
+previous window's last request has been granted, and that request is urgent
+or steady (see Later words). The first three words are then requested at T+3
+(P), by T+5 (Q) and by T+10 (the third word), or one cycle after the previous
+grant if that is later.
 
 A start ends with its third grant, by T+12. The next window on any tile takes
 its start beat at T+13 or later, and its first request comes at T+16 or later,
@@ -522,16 +523,32 @@ delay).
 *Later words.* The fourth word and all later ones are urgent or steady. A
 steady request is made when a word is released, with three words stored
 ahead. Its word is needed 15 steps later, and a fetch takes 4 cycles from the
-request register to the feed register, which leaves 11 cycles of slack. With
-three feeders on a bank a request waits behind at most two other feeders and
-one start word, since the three words of a start lie in three different banks.
-Writes take at most every other cycle, so the wait is at most 6 cycles (7
-with the two writes of a sector end). A request that waits while its feeder
-releases a word becomes urgent and passes every steady request. The fourth
-word of a window with o = 4 is requested at T+11 at the latest, when the
-previous window releases its last word, and is first read at step 10, at
-T+21. It becomes urgent at the first step, which releases P, and its wait of
-at most 6 cycles meets the 6 that it has.
+request register to the feed register, which leaves 11 cycles of slack. A
+request that waits while its feeder releases a word becomes urgent and passes
+every steady request. Three requests have less slack:
+
+- the previous window's last request, which must be granted by T+2 for P to
+  go out at T+3,
+- the fourth word of a window with o = 4, which can be requested as late as
+  T+11, when the previous window releases its last word, and is first read at
+  step 10, at T+21, so it has 6 cycles,
+- a word requested as soon as it is written after an input gap, which has the
+  3 cycles that K leaves.
+
+Within one sector a bank sees at most three feeders, so a request waits
+behind at most two of them and one start word, since the three words of a
+start lie in three different banks. With a write every other cycle that
+gives up to 7 cycles, which fits the 11 cycles of a steady request but not
+the three budgets above. Where short sectors follow each other, more feeders
+meet on one bank (five within 8 cycles after sectors of 7, 2, 1, 2 and 3
+windows, where a request waited 7 cycles). We have no proof that these three
+requests always meet their budgets, and they rest on simulation. R2 never
+fires in any bench run, and the design review's cycle model of the feeders
+and banks (review items E1 to E3) ran about 200,000 cases of mixed sector
+lengths up to 40 windows with gaps at and after start beats. No paced step
+missed its sample there, with at least 1 cycle to spare, the previous
+window's last request was granted by T, and the words with 6 and 3 cycles
+waited at most 1 and 2.
 
 A three-word store would leave one free slot at T+3 and cut the steady slack
 from 11 to 6 cycles against waits of up to 7.
@@ -539,7 +556,7 @@ from 11 to 6 cycles against waits of up to 7.
 The R2 assertion in det_feeder checks that a paced step always finds its
 sample stored. It never fires in any bench run, among them back-to-back
 sectors whose length changes every few hundred cycles and sectors with short
-input gaps (runs start_budget and start_gaps).
+input gaps (run start_budget).
 
 Capacity
 --------
@@ -777,6 +794,20 @@ it rises, so a stale echo never ends a new announcement. The stations' det_clk
 side also stays in reset during that wait. An abort leaves the access fields
 unchanged, since the request may still be high at the det_clk side, and the
 answer carries DATA 0x00 for every status but 0x01.
+
+Four details keep the abort and the access exclusive:
+
+- A station never raises its request while its synchronized announce is
+  high.
+- The ring side registers the echo from its synchronized announce at the
+  same edge at which it aborts and drops the request, so the echo never
+  reaches the det_clk side ahead of the request's fall by more than a
+  synchronizer's uncertainty of one cycle.
+- The det_clk side starts an access only on a request that it has seen low
+  since it left reset, so a request that is still high in that cycle is
+  answered as stale, without an access.
+- The read data and stale flag registers are not reset, so an acknowledge
+  that reached the ring side before the reset carries the data read.
 
 A ring_clk reset alone returns every station to idle, and a packet in flight
 is lost. det_clk traffic is not disturbed.
