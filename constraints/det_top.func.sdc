@@ -75,18 +75,20 @@ set_max_delay -ignore_clock_latency 10000 -from [get_ports ring_rst_n]
 set_false_path -hold -from [get_ports ring_rst_n]
 
 # RING_CLK TO DET_CLK
-# The request enters each station's det_clk synchronizer, and the access fields
+# The request enters each station's det_clk synchronizer, as the echo of the
+# det_clk reset enters its own, and the access fields
 # stay unchanged while the request is high, so they settle long before the
 # synchronized request selects them. One det_clk period bounds both, and their
 # hold is not checked because the launching edge is unrelated.
-set ring_to_detector [get_pins {*u_request_sync.stage1*/D *cfg_write*/D *cfg_addr*/D *cfg_wdata*/D}]
+set ring_to_detector [get_pins {*u_request_sync.stage1*/D u_reset.u_echo_sync.stage1*/D *cfg_write*/D *cfg_addr*/D *cfg_wdata*/D}]
 set_max_delay -ignore_clock_latency 1176 -from [get_clocks ring_clk] -to $ring_to_detector
 set_false_path -hold -from [get_clocks ring_clk] -to $ring_to_detector
 
 # DET_CLK TO RING_CLK
-# The acknowledge and the det_clk reset enter ring_clk synchronizers, and the
-# read data and stale flag stay unchanged while the acknowledge is high. They
-# get the same bound and no hold check, for the same reason.
-set detector_to_ring [get_pins {*u_acknowledge_sync.stage1*/D u_reset.u_det_ring_sync.stage1*/D *u_station.packet_data*/D *u_top_station.packet_data*/D *u_station.packet_status*/D *u_top_station.packet_status*/D}]
+# The acknowledge and the det_clk reset's announcement enter ring_clk
+# synchronizers, and the read data and stale flag stay unchanged while the
+# acknowledge is high. They get the same bound and no hold check, for the same
+# reason.
+set detector_to_ring [get_pins {*u_acknowledge_sync.stage1*/D u_reset.u_announce_sync.stage1*/D *u_station.packet_data*/D *u_top_station.packet_data*/D *u_station.packet_status*/D *u_top_station.packet_status*/D}]
 set_max_delay -ignore_clock_latency 1176 -from [get_clocks det_clk] -to $detector_to_ring
 set_false_path -hold -from [get_clocks det_clk] -to $detector_to_ring
