@@ -13,7 +13,6 @@ module det_top_tb;
   localparam int LLR_STALL_LIMIT = 4000;   // det cycles
   localparam int RING_TIMEOUT = 2000;      // ring cycles
   localparam real RING_HALF_NS = 5.0;
-  localparam real RING_PHASE_NS = 3.37;
   localparam logic [31:0] MAGIC = 32'h4E454D4F;
 
   // OPCODES
@@ -28,6 +27,8 @@ module det_top_tb;
   localparam logic [7:0] OP_RING_SECOND = 8'h15;
   localparam logic [7:0] OP_RING_DET_PULSE = 8'h16;
   localparam logic [7:0] OP_RING_DET_CUT = 8'h17;
+  localparam logic [7:0] OP_RING_DET_AGAIN = 8'h18;
+  localparam logic [7:0] OP_RING_DET_BOUND = 8'h19;
   localparam logic [7:0] OP_STEP = 8'h20;
   localparam logic [7:0] OP_SAMPLES = 8'h21;
   localparam logic [7:0] OP_PRIORS = 8'h22;
@@ -122,7 +123,10 @@ module det_top_tb;
 
   // ring_clk is offset by a fraction of a det_clk period, so the two never line up for long
   initial begin
-    #(RING_PHASE_NS);
+    real phase_ns;
+    phase_ns = 3.37;
+    void'($value$plusargs("ring_phase_ns=%f", phase_ns));
+    #(phase_ns);
     forever #(RING_HALF_NS) ring_clk = ~ring_clk;
   end
 
@@ -445,6 +449,12 @@ module det_top_tb;
   bit cut_armed = 1'b0;
   int cut_delay = 0;
   int cut_cycles = 0;
+  int again_delay = 0;
+  int again_cycles = 0;                // second pulse of the next cut, none if 0
+  bit bound_armed = 1'b0;
+  int bound_ring = 0;
+  int bound_det = 0;
+  int bound_cycles = 0;
   int cut_refused = 0;                 // accesses cut by det_rst_n and answered 0x03
   int cut_done = 0;                    // and answered 0x01
   int access_edge = -1;                // det cycle count at the ring_clk edge that took byte 3
@@ -502,15 +512,58 @@ module det_top_tb;
     pulse_active = 1'b0;
   endtask
 
-  // placed in det_clk cycles from the ring_clk edge at which ring_in takes byte 3
-  task automatic det_cut(input int delay, input int cycles);
+  // The first pulse is placed in det_clk cycles from the ring_clk edge at which ring_in takes byte 3, the
+  // second from the edge at which the station takes it.
+  task automatic det_cut(input int delay, input int cycles, input int station, input int second_delay,
+                         input int second_cycles);
     @(posedge ring_clk);
-    repeat (delay) @(posedge det_clk);
+    fork
+      begin
+        repeat (delay) @(posedge det_clk);
+        @(negedge det_clk);
+        det_rst_n = 1'b0;
+        repeat (cycles) @(negedge det_clk);
+        det_rst_n = 1'b1;
+      end
+      if (second_cycles > 0) begin
+        repeat (station) @(posedge ring_clk);
+        repeat (second_delay) @(posedge det_clk);
+        @(negedge det_clk);
+        if (!det_rst_n)
+          fail("second det_rst_n pulse starts before the first has ended (the case needs them apart)");
+        det_rst_n = 1'b0;
+        repeat (second_cycles) @(negedge det_clk);
+        det_rst_n = 1'b1;
+      end
+    join
+    pulse_active = 1'b0;
+  endtask
+
+  // det_rst_n is held low for the given det_clk cycles from the next falling edge. The packet then starts
+  // late enough for its station to take byte 3 at the first ring_clk edge that comes ring_cycles ring_clk
+  // cycles plus det_cycles det_clk cycles or more after R, the rising edge that first samples det_rst_n high.
+  task automatic det_bound(input int station, input int cycles, input int ring_cycles, input int det_cycles);
+    realtime release_edge;
+    realtime earliest;
     @(negedge det_clk);
     det_rst_n = 1'b0;
-    repeat (cycles) @(negedge det_clk);
-    det_rst_n = 1'b1;
-    pulse_active = 1'b0;
+    release_edge = $realtime + (2.0 * cycles + 1.0) * det_half_ns;
+    earliest = release_edge + 2.0 * RING_HALF_NS * ring_cycles + 2.0 * det_half_ns * det_cycles;
+    fork
+      automatic int low = cycles;
+      begin
+        repeat (low) @(negedge det_clk);
+        det_rst_n = 1'b1;
+        pulse_active = 1'b0;
+      end
+    join_none
+    // counted from a ring_clk edge, ring_in takes byte 0 one cycle on and the station takes byte 3
+    // 4 + station cycles on
+    @(posedge ring_clk);
+    if ($realtime + 2.0 * RING_HALF_NS * (4 + station) >= earliest)
+      fail("ctrl: det_rst_n pulse too short to place the packet after it");
+    while ($realtime + 2.0 * RING_HALF_NS * (4 + station) < earliest)
+      @(posedge ring_clk);
   endtask
 
   // With either set, STATUS 0x01 with the packet's own DATA is accepted as well as the expected answer.
@@ -524,6 +577,11 @@ module det_top_tb;
       what = $sformatf("read of station %0d address %02h", command[3:0], address);
     if (ring_received.size() != 0)
       fail("stale bytes at ring_out before a packet");
+    if (bound_armed) begin
+      bound_armed = 1'b0;
+      pulse_active = 1'b1;
+      det_bound(int'(command[3:0]), bound_cycles, bound_ring, bound_det);
+    end
     ring_expected = 4;
     ring_put(command);
     ring_put(address);
@@ -540,8 +598,14 @@ module det_top_tb;
       cut_armed = 1'b0;
       pulse_active = 1'b1;
       fork
-        det_cut(cut_delay, cut_cycles);
+        automatic int delay = cut_delay;
+        automatic int cycles = cut_cycles;
+        automatic int station = int'(command[3:0]);
+        automatic int second_delay = again_delay;
+        automatic int second_cycles = again_cycles;
+        det_cut(delay, cycles, station, second_delay, second_cycles);
       join_none
+      again_cycles = 0;
     end
 
     if (pulse_armed) begin
@@ -768,6 +832,17 @@ module det_top_tb;
         cut_armed = 1'b1;
         cut_delay = int'(field_b);
         cut_cycles = int'(field_c);
+      end
+      OP_RING_DET_AGAIN: begin
+        again_delay = int'(field_b);
+        again_cycles = int'(field_c);
+      end
+      OP_RING_DET_BOUND: begin
+        foreground_only();
+        bound_armed = 1'b1;
+        bound_ring = int'(field_a);
+        bound_det = int'(field_b);
+        bound_cycles = int'(field_c);
       end
       OP_STEP: begin
         foreground_only();

@@ -26,6 +26,8 @@ OP_RING_WAIT = 0x14
 OP_RING_SECOND = 0x15
 OP_RING_DET_PULSE = 0x16
 OP_RING_DET_CUT = 0x17
+OP_RING_DET_AGAIN = 0x18
+OP_RING_DET_BOUND = 0x19
 OP_STEP = 0x20
 OP_SAMPLES = 0x21
 OP_PRIORS = 0x22
@@ -84,6 +86,19 @@ COMMIT_LANDS = 48
 # in. ring_in takes its byte 3 from 29.8 to 38.3 det cycles after the BG_WAIT, so in continuous
 # traffic byte 3 falls 2 to 11 beats into the sector.
 PACKET_LEAD = 27
+
+# After a det_clk reset of 40 ns or more, a station serves an access whose byte 3 it takes this long after
+# the edge that first samples det_rst_n high.
+RESET_RING_CYCLES = 4
+RESET_DET_CYCLES = 6
+RESET_40NS_CYCLES = 35                     # 41.2 ns at 850 MHz
+
+DET_PERIOD_NS = 1.176
+RING_PERIOD_NS = 10.0
+
+# A 2-cycle det_rst_n pulse that starts ECHO_LEAD - 8 to ECHO_LEAD det_clk cycles before a ring_clk edge
+# ends its announcement at the ring side at that edge (measured on the RTL).
+ECHO_LEAD = 45
 
 
 def effective_windows(length):
@@ -361,6 +376,20 @@ class Case:
         self.op(OP_RING_DET_CUT, 0, delay, cycles)
         self.ring_access(0x80 | station, address, data, IN_RESET, 0, either=True)
         self.detector_reset()
+
+    def twice_cut_write(self, station, address, data, cycles, delay, second_cycles, second_delay):
+        """cut_write with a second det_rst_n pulse of `second_cycles` det_clk cycles, `second_delay` det_clk
+        cycles after the station takes byte 3."""
+        self.op(OP_RING_DET_AGAIN, 0, second_delay, second_cycles)
+        self.cut_write(station, address, data, cycles, delay)
+
+    def write_after_reset(self, station, address, data, cycles):
+        """det_rst_n low for `cycles` det_clk cycles, then a write whose station takes byte 3 at the first
+        ring_clk edge RESET_RING_CYCLES ring_clk cycles plus RESET_DET_CYCLES det_clk cycles or more
+        after the edge that first samples det_rst_n high. It must be served as usual."""
+        self.op(OP_RING_DET_BOUND, RESET_RING_CYCLES, RESET_DET_CYCLES, cycles)
+        self.detector_reset()
+        self.write(station, address, data)
 
     def ring_wait(self, cycles):
         self.op(OP_RING_WAIT, c=cycles)
@@ -800,8 +829,26 @@ def det_reset():
     case.read(3, 0x07)
     case.read_status(0)
 
-    # a fresh sector is bit-exact and starts again on tile 0
+    # writes at the earliest point that a station must serve after a det reset of 40 ns or more
     case.phase(5)
+    for station, address, value, cycles in ((0, LLR_SCALE, 0x2E, RESET_40NS_CYCLES),
+                                            (3, 0x0A, 0x91, RESET_40NS_CYCLES),
+                                            (1, 0x14, 0x5D, 60), (8, 0x1E, 0xC7, 120)):
+        case.write_after_reset(station, address, value, cycles)
+        case.read(station, address)
+
+    # the same after a short pulse, starting while the echo of its announcement is still high
+    for wait, (station, address, value) in zip((21, 25), ((0, LLR_SCALE, 0x4B), (2, 0x11, 0x36))):
+        case.set_reset(0)
+        case.step(3)
+        case.set_reset(1)
+        case.step(wait)
+        case.write_after_reset(station, address, value, RESET_40NS_CYCLES)
+        case.read(station, address)
+    case.read_status(0)
+
+    # a fresh sector is bit-exact and starts again on tile 0
+    case.phase(6)
     case.configure(bias_only_tiles(), length=10, scale=0x15)
     values_d, _ = channel_samples(5003, 10, FADED)
     d = case.add_sample_beats(values_d)
@@ -1314,8 +1361,20 @@ def ring_pulse():
                 case.read(station, address)
     case.read_status(0)
 
-    # the detector still runs after the last pulse
+    # The first pulse ends its announcement at the ring_clk edge at which the station takes byte 3, so the
+    # station holds the write while the echo is still high. A 1-cycle pulse just after that edge must still
+    # abort the write.
     case.phase(3)
+    for station in (6, 7, 8):
+        for offset in (0, 3, 6):
+            delay = round(station * RING_PERIOD_NS / DET_PERIOD_NS) - ECHO_LEAD + offset
+            for second_delay in (0, 2, 4):
+                case.twice_cut_write(station, 0x05, 0x3A, 2, delay, 1, second_delay)
+                case.read(station, 0x05)
+    case.read_status(0)
+
+    # the detector still runs after the last pulse
+    case.phase(4)
     case.configure(length=2)
     values = channel_samples(12000, 2, FADED)[0]
     start = case.add_sample_beats(values)

@@ -15,14 +15,14 @@ The generator also prints the largest compared candidate pair and stored metric 
 | rerun | a 20-window sector, a rerun with decoder a-priori values, and a rerun with all-zero values that must repeat the first pass on other tiles. A prior beat during the first pass, a sample beat during the rerun and a prior beat past the rerun's last are dropped and set their STATUS bits |
 | sizes | a sector of SECTOR_LEN 511 (426 windows) followed back to back by nine sectors of SECTOR_LEN 0 (one window), then three 8-window and three 9-window sectors back to back |
 | gaps | short and long sample_valid gaps, among them 100 idle cycles right after a window's last output sample (inside its tail) and 250 idle cycles, then a rerun with prior gaps |
-| det_reset | det_rst_n pulsed in mid-sector while samples keep coming. The two beats after release are dropped, the third starts a sector of the reset length, and the reset values are read back. A second reset in mid-sector, with ring commands during it (STATUS 0x03), is followed by a prior beat in the first cycle after release, which is dropped with no LLR out. Two det_rst_n pulses of three det_clk cycles, each inside one ring_clk cycle, then come while a station waits on a write and on a read. The station answers 0x03 with DATA 0x00, and the registers read back their reset values. A fresh sector ends the run |
+| det_reset | det_rst_n pulsed in mid-sector while samples keep coming. The two beats after release are dropped, the third starts a sector of the reset length, and the reset values are read back. A second reset in mid-sector, with ring commands during it (STATUS 0x03), is followed by a prior beat in the first cycle after release, which is dropped with no LLR out. Two det_rst_n pulses of three det_clk cycles, each inside one ring_clk cycle, then come while a station waits on a write and on a read. The station answers 0x03 with DATA 0x00, and the registers read back their reset values. Writes then come at the earliest point that the Interface gives after a reset of 40 ns or more, to stations 0 and 3 after resets of 35 det_clk cycles, to station 1 after 60 and to station 8 after 120, and to stations 0 and 2 after a reset of 35 cycles that begins while the echo of a 3-cycle pulse is still high. Each must be answered 0x01 and read back. A fresh sector ends the run |
 | ring_reset | ring_rst_n in mid-packet, while a packet is forwarded and while a station waits on its access, all during LLR traffic. A byte one cycle before the first accepted cycle is dropped, and a packet in the first accepted cycle is served |
 | registers | reset values, absent registers (STATUS 0x02), packets for absent stations (returned unchanged with their gaps), write and read back of every register of every station. Every station gets a second packet while it holds a read and while it holds a write, and the second packet must be dropped whole. Coefficient writes during traffic change nothing until COMMIT, and COMMIT in mid-sector changes length, scale and coefficients from the next pass on |
 | extremes | full-scale samples, extreme taps and biases that differ per tile, scale 0xFF, a-priori values of -16 and 15, then constant and alternating full-scale sectors at scale 0x01 |
 | collide | a sample beat and a rerun-starting prior beat in the same cycle (the sample wins), the prior beat one cycle first (the rerun runs, the sample is dropped) and the sample beat one cycle first (the sector runs, the priors are dropped) |
 | blank_tail | sectors of 5 and 1 windows whose last samples are faded. The last LLR of such a pass must not be saturated |
 | start_budget | window starts against their start budget. A 20-window sector with idle cycles before beats 160 (4 cycles), 177 (1), 182 (5), 201 (1), 210 (2), 212 (3), 224 (2) and 232 (5). After a det reset, a 20-window sector with 600 idle cycles after beat 18. After another det reset, four 8-window sectors and then eight 3-window sectors without a gap. Three gapless streams whose length changes eight times among 4 to 12 windows and then to 1, 2 and 3 windows, and two such streams with four changes in gap modes 2 and 1. Each COMMIT lands inside the sector before the one that takes it (BG_AROUND) |
-| ring_pulse | a write to TAP9 of tile 5 cut by a det_rst_n pulse of 4 det_clk cycles 47 cycles after ring_in takes byte 3, then writes to stations 0, 1 and 6 cut by pulses of 1, 2, 4 and 10 det_clk cycles 6 to 49 cycles after byte 3 (42 to 49 on station 6). Each write must end 0x03 with DATA 0x00 or 0x01 with its own DATA, and a read right after it must return the reset value. A 2-window sector ends the run |
+| ring_pulse | a write to TAP9 of tile 5 cut by a det_rst_n pulse of 4 det_clk cycles 47 cycles after ring_in takes byte 3, then writes to stations 0, 1 and 6 cut by pulses of 1, 2, 4 and 10 det_clk cycles 6 to 49 cycles after byte 3 (42 to 49 on station 6). Each write must end 0x03 with DATA 0x00 or 0x01 with its own DATA, and a read right after it must return the reset value. The same holds for writes to stations 6, 7 and 8 cut twice, first by a pulse of 2 cycles whose announcement ends at the edge at which the station takes byte 3, then by a pulse of 1 cycle 0, 2 or 4 cycles after that edge. A 2-window sector ends the run |
 
 The test channel of the model saturates nearly every LLR, because all 8L survivors agree 16 steps back. Most sectors are therefore faded (samples divided by 3 against the coefficients), which keeps a third or more of the LLRs below 31 and exercises the reliability path. Apart from workload, registers and extremes, the runs use bias-only coefficients (12 ring writes per tile instead of 32), because each ring access costs about 175 det_clk cycles of simulation. The first two sectors of start_budget and the sector of ring_pulse keep the all-zero reset coefficients, so their LLRs are all 0 and only their timing is checked.
 
@@ -52,6 +52,8 @@ ctrl.hex starts with a header (code 0x01 with c = 0x4E454D4F, then the line coun
 | 0x15 | RING_SECOND | packet a (CMD), b[15:8] (ADDR), b[7:0] (DATA), sent c idle ring_clk cycles after the last byte of the next RING_ACCESS. It must never come back, and that access must return as usual |
 | 0x16 | RING_DET_PULSE | det_rst_n low for c det_clk cycles during the next RING_ACCESS, from the first det_clk falling edge after ring_clk edge b, counted from the edge at which station 0 takes its last byte. Fails unless the pulse has passed the det_clk synchronizer before the following ring_clk edge |
 | 0x17 | RING_DET_CUT | det_rst_n low for c det_clk cycles during the next RING_ACCESS, from the det_clk falling edge after the b-th rising det_clk edge that follows the ring_clk edge at which ring_in takes byte 3 |
+| 0x18 | RING_DET_AGAIN | a second pulse for the RING_DET_CUT of the next RING_ACCESS, c det_clk cycles long, from the det_clk falling edge after the b-th rising det_clk edge that follows the ring_clk edge at which the access's station takes byte 3. Fails if the first pulse has not ended by then |
+| 0x19 | RING_DET_BOUND | det_rst_n low for c det_clk cycles from the next det_clk falling edge, and the next RING_ACCESS sent so that its station takes byte 3 at the first ring_clk edge that comes a ring_clk cycles plus b det_clk cycles or more after R. Fails if the reset is too short to send the packet that late |
 | 0x20 | STEP | c idle det_clk cycles |
 | 0x21 | SAMPLES | sample beats c[31:16] onwards, c[15:0] of them, gap mode a, gap seed b |
 | 0x22 | PRIORS | the same for prior beats |
@@ -74,7 +76,7 @@ Gap mode 0 is continuous. Mode 1 leaves 1 to 4 idle cycles after one beat in eig
 
 ## Timing conventions
 
-The bench drives every input at the falling edge before the rising edge that samples it, and reads the outputs at the falling edge after the rising edge that launched them. det_clk runs at the period of `+period_ns` and ring_clk at 10 ns, offset by 3.37 ns.
+The bench drives every input at the falling edge before the rising edge that samples it, and reads the outputs at the falling edge after the rising edge that launched them. det_clk runs at the period of `+period_ns` and ring_clk at 10 ns, offset by 3.37 ns (`+ring_phase_ns`).
 
 - A beat driven in the cycle of rising edge E after det_rst_n was released before edge R counts as taken only from E = R + 2 on. The det_reset run drives beats at R, R + 1 and R + 2, and only the third is expected to start the sector.
 - Latency is counted from the edge that takes an input beat to the edge that launches its LLR beat. Idle input cycles between that beat and the last beat that its window needs are subtracted, since no detector can finish the window earlier. In continuous traffic this is the plain latency. Every run fails above 160 cycles. A rerun's latency is counted from its prior beats.
@@ -90,6 +92,8 @@ The bench drives every input at the falling edge before the rising edge that sam
 - After a det reset the a-priori beat of the det_reset run is driven at R + 2 only. A beat at R + 1 is refused by the port, and whether that sets PRIOR_DROPPED is left open, so no case depends on it.
 - STATUS is read only when no pass runs, so PASS_RUNNING is always expected low.
 - The stations see every det_rst_n pulse, however short, because the det_clk side keeps the reset announced to the ring side until the ring side has echoed it. A ring access waiting at the pulse ends 0x03 (0x01 if the det_clk side had finished it before), and nothing lands after the reset. Station k takes a byte k ring_clk edges after station 0 and raises its request one edge after the last byte. The det_reset run starts its short pulses at edge k + 1, while the request stands. A pulse in ring_pulse that comes before station 6 holds its packet can be over before the station takes it, and the station then serves the packet as usual, so station 6 is swept only from 42 det_clk cycles after byte 3.
+- A det reset that begins while the echo of an earlier one is still high is announced once that echo has fallen. A 2-cycle pulse that starts 37 to 45 det_clk cycles before a ring_clk edge ends its announcement at the ring side at that edge (`ECHO_LEAD` in the generator, measured on the RTL). ring_pulse places its first pulse so that this edge is the one at which the station takes byte 3, and its second pulse in the next few det_clk cycles, while the first echo is still high.
+- After a det reset of 40 ns or more (35 det_clk cycles), a station serves an access normally if it takes byte 3 at least 4 ring_clk cycles plus 6 det_clk cycles (47.1 ns) after R (Nemophila-DET Interface, section Resets). On the RTL, at 20 ring_clk phases, every access taken more than 12.35 ns after R (1 ring_clk cycle plus 2 det_clk cycles) was served. When the reset began while an earlier echo was still high, the latest access answered 0x03 was taken 27.7 ns after R.
 
 ## Tile testbench
 
@@ -139,21 +143,22 @@ An idle cycle has det_rst, feed_valid, prior_capture, cfg_valid and cfg_commit l
 
 ## Known survivors
 
-Four mutants survive the sign-off mutant check at its default seed: 7, 17 and 21 of the top's draw and 103 of the tile's. Three of them change no output under any legal input, and each of those has an equivalence proof. Mutant 7 does change the output timing, but only in ways that the specification allows, so the reorder unit bench catches it instead of a run of the system bench.
+Five mutants survive the sign-off mutant check at its default seed: 6, 17, 21 and 92 of the top's draw and 103 of the tile's. Three of them change no output under any legal input, and each of those has an equivalence proof. Mutants 6 and 92 do change outputs, but only in ways that the specification allows. The reorder unit bench catches mutant 6 instead of a run of the system bench. A bench could catch mutant 92 only by checking more than Nemophila-DET Interface, section Resets, requires.
 
 | mutant | place and change | answer | result |
 |---|---|---|---|
-| top 7 | det_reorder.v:132, bit 1 of the round-robin mask of the odd RAM inverted (`8'hfd << pointer[1]`) | reorder unit bench (`make reorder-bench`) | caught in all 5 runs, a grant passes a tile that asks |
+| top 6 | det_reorder.v:132, bit 1 of the round-robin mask of the odd RAM inverted (`8'hfd << pointer[1]`) | reorder unit bench (`make reorder-bench`) | caught in all 5 runs, a grant passes a tile that asks |
 | top 17 | det_acs.v:58, out_valid of tile 6 without its reset | proof top_17 (`make mutant-proofs`) | proved, about 10 minutes |
-| top 21 | det_top.v:305, prior_capture_repeat of tile 5 without its reset | proof top_21 | proved, about 2.5 minutes |
+| top 21 | det_top.v:311, prior_capture_repeat of tile 5 without its reset | proof top_21 | proved, about 1.5 minutes |
+| top 92 | det_ring_station.v:211, armed of station 3 reset to 1 | none | an access finished just before a det reset may be answered 0x01 instead of 0x03, as the Interface allows |
 | tile 103 | det_branch_metric.v:33, out_blank reset to 1 | proof tile_103 | proved, about 2.5 minutes |
 
 The check does not read these proofs or the unit bench, so its own figures stay as they were.
 
 | draw | caught by the system bench | with the tile testbench | survivors |
 |---|---|---|---|
-| top, all modules | 27 of 30 | not listed in det_top.toml | 7, 17, 21 |
-| top, control logic | 20 of 20 | not listed in det_top.toml | none |
+| top, all modules | 27 of 30 | not listed in det_top.toml | 6, 17, 21 |
+| top, control logic | 19 of 20 | not listed in det_top.toml | 92 |
 | tile, all modules | 30 of 30 | 30 of 30 | none |
 | tile, control logic | 18 of 20 | 19 of 20 | 103 |
 
@@ -175,12 +180,20 @@ Mutant 17 needs more than the outputs for its induction. Its extra ACS step afte
 
 `make test-mutant-proofs` runs three mutations that the benches catch, one for each kind of harness: det_tile mutant 9 (cfg_write_q stuck at 1) on det_tile, det_tile mutant 8 (out_valid of det_acs inverted) in the harness of top_17, and the reset of tile 5 stuck low in the slice of top_21. Each must fail on a counterexample.
 
-### Mutant 7 and the reorder unit bench
+### Mutant 6 and the reorder unit bench
 
 The mask change reorders write grants on the odd RAM when the round-robin pointer rests on an idle collector and the collector above it asks together with another one. A write still waits for at most one round, so no collector entry overflows and each window's words reach the RAM in order. The order of the grants still moves llr_valid in gapped traffic. In a simulation of det_top with 426-window sectors driven in bursts of 1 to 8 beats and 0 to 4 idle cycles, a few LLR beats left one cycle earlier or later than with the correct mask, while every LLR and the latency stayed within the rules. A gap in sample_valid may pause llr_valid later, so no run of the system bench can tell the two apart, and the mutant is not equivalent either.
 
-`tb/det_reorder_tb.sv` drives det_reorder at its pins with eight collectors, each with one entry per RAM, words every ten LLRs and the older entry asking first, as in Nemophila-DET Specification, section Collectors. It checks that every grant goes to the first asking tile after the one granted last on that RAM, that every request is granted within 9 cycles, and that the reader returns each slot's ten words in order with the data written. The bench builds and runs in about 12 s, and its five runs see a worst wait of 3 to 5 cycles. `make test-reorder-bench` builds det_reorder with mutant 7 and must see the bench fail on the grant order, which all five runs do.
+`tb/det_reorder_tb.sv` drives det_reorder at its pins with eight collectors, each with one entry per RAM, words every ten LLRs and the older entry asking first, as in Nemophila-DET Specification, section Collectors. It checks that every grant goes to the first asking tile after the one granted last on that RAM, that every request is granted within 9 cycles, and that the reader returns each slot's ten words in order with the data written. The bench builds and runs in about 12 s, and its five runs see a worst wait of 3 to 5 cycles. `make test-reorder-bench` builds det_reorder with the mask mutation of `reorder/mutant_7.sed` and must see the bench fail on the grant order, which all five runs do.
 
-The sign-off check cannot count this bench, because an extra bench must drive the configuration's top, det_top, where the grant order is not visible. Mutant 7 therefore stays a survivor of the top's draw.
+The sign-off check cannot count this bench, because an extra bench must drive the configuration's top, det_top, where the grant order is not visible. Mutant 6 therefore stays a survivor of the top's draw.
 
-With the correct mask too, a sector that starts without gaps and then gets sparse gaps can pause llr_valid before beat 15 of a window whose input had none, which the pace rule of the system bench rejects. A 60-window sector with its first 300 beats gapless and the rest in gap mode 1 with seed 3 fails with "gap in llr_valid before beat 287 of pass 0", and gapless prefixes of 411, 684, 700 and 777 beats fail the same way, always on the last beat of a window. Mutant 7 fails these inputs in the same cycle as the design. No run has such input yet, because the unmutated design fails it.
+With the correct mask too, a sector that starts without gaps and then gets sparse gaps can pause llr_valid before beat 15 of a window whose input had none, which the pace rule of the system bench rejects. A 60-window sector with its first 300 beats gapless and the rest in gap mode 1 with seed 3 fails with "gap in llr_valid before beat 287 of pass 0", and gapless prefixes of 411, 684, 700 and 777 beats fail the same way, always on the last beat of a window. Mutant 6 fails these inputs in the same cycle as the design. No run has such input yet, because the unmutated design fails it.
+
+### Mutant 92 and the stale flag
+
+Mutant 92 resets armed to 1 in station 3 (`g_tile_station[2]`), so that station never rejects a request as stale. armed is read in two places.
+
+The reject term sets request_stale in every cycle in which the request is high, armed is low and no acknowledge is out, the reset included, because the access registers have no reset. When a det reset comes after the det_clk side has finished an access but before its acknowledge has reached the ring side, the design can therefore answer 0x03 where the mutant answers 0x01 with the access's DATA. The Interface allows both, since the det_clk side finished the access before the reset, and the register holds its reset value after either. A random mix of 2,700 accesses with det and ring resets at six ring_clk phases showed 44 such answers and no other difference.
+
+The access itself would differ only if the request were still high in the first det_clk cycle after station_reset falls. station_reset falls only when announce falls, which needs echo_det high, because det_reset and clearing each keep announce or clearing high. The ring side sets echo and clears every waiting request at the same ring_clk edge, from the same det_reset_ring, and raises a request only at an edge that saw det_reset_ring low. Both pass a two-flop det_clk synchronizer, and the station reads the request as sampled one det_clk edge after the echo sample that let announce fall. The echo was high at that sample, so the request was low, and it cannot rise in the next det_clk cycle, since det_reset_ring still follows the high announce. A synchronizer that resolves one of the two changes a cycle early or late still leaves the request low. In the twelve runs and the random mix, no release of station_reset saw a request high.
