@@ -38,14 +38,44 @@ global_route -congestion_iterations 100 -congestion_report_file $build_dir/5_1_g
 # against both.
 set grt_setup_margin_ps 15
 set grt_slew_margin_pct 20
+
+# The router can stop in its maze search while it reroutes a net that the
+# repair has changed (GRT-0183, heap underflow), each time seen on a net that
+# climbs from the strip to the channel between the tile rows. The stage then
+# exits with status 76, and make runs it again with REPAIR_PARASITICS set to
+# placement: the repair rounds then work on placement parasitics, and one full
+# global route follows them.
+set repair_parasitics global_routing
+if {[info exists ::env(REPAIR_PARASITICS)]} {
+    set repair_parasitics $::env(REPAIR_PARASITICS)
+}
+if {$repair_parasitics ni {global_routing placement}} {
+    error "global route: REPAIR_PARASITICS is $repair_parasitics, not global_routing or placement"
+}
 foreach round {1 2} {
-    estimate_parasitics -global_routing
-    repair_design -slew_margin $grt_slew_margin_pct
-    repair_timing -setup -hold -setup_margin $grt_setup_margin_ps -hold_margin $hold_margin_ps
-    global_route -start_incremental
-    detailed_placement
-    check_legal
-    global_route -end_incremental -congestion_report_file $build_dir/5_1_grt_congestion_repair_$round.rpt
+    estimate_parasitics -$repair_parasitics
+    if {[catch {
+        repair_design -slew_margin $grt_slew_margin_pct
+        repair_timing -setup -hold -setup_margin $grt_setup_margin_ps -hold_margin $hold_margin_ps
+        if {$repair_parasitics eq "global_routing"} {
+            global_route -start_incremental
+        }
+        detailed_placement
+        check_legal
+        if {$repair_parasitics eq "global_routing"} {
+            global_route -end_incremental -congestion_report_file $build_dir/5_1_grt_congestion_repair_$round.rpt
+        }
+    } message]} {
+        if {$repair_parasitics eq "global_routing" && [string match *GRT-0183* $message]} {
+            puts "global route: repair round $round stopped in the router ($message)"
+            exit 76
+        }
+        error $message
+    }
+}
+if {$repair_parasitics eq "placement"} {
+    global_route -congestion_iterations 100 -congestion_report_file $build_dir/5_1_grt_congestion_repair.rpt -verbose \
+        -resistance_aware
 }
 global_connect
 check_supplies

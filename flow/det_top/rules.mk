@@ -97,8 +97,14 @@ $(TOP)/5_1_grt.stamp: $(TOP)/4_cts.odb FORCE
 	@$(STAMP) $@ $< $(TOP_TILE_LEF) $(TOP_TILE_LIBS) flow/det_top/global_route.tcl constraints/det_top.func.sdc \
 		$(TOP_STAGE_SCRIPTS) -- "$(OPENROAD_VERSION)" $(TOP_THREADS)
 
+# Status 76 is the router's stop in a repair round (global_route.tcl), and the
+# stage is then made again with the repair on placement parasitics
 $(TOP)/5_1_grt.odb: $(TOP)/5_1_grt.stamp
-	THREADS=$(TOP_THREADS) $(OPENROAD) -log $(TOP)/5_1_grt.log flow/det_top/global_route.tcl > /dev/null
+	rm -f $(TOP)/5_1_grt_stopped.log
+	THREADS=$(TOP_THREADS) $(OPENROAD) -log $(TOP)/5_1_grt.log flow/det_top/global_route.tcl > /dev/null || { \
+		test $$? -eq 76 && mv $(TOP)/5_1_grt.log $(TOP)/5_1_grt_stopped.log && \
+		THREADS=$(TOP_THREADS) REPAIR_PARASITICS=placement $(OPENROAD) -log $(TOP)/5_1_grt.log \
+			flow/det_top/global_route.tcl > /dev/null; }
 
 # Router markers other than those at the fakeram pins stop the stage, unless
 # TOP_ROUTE_ALLOWED_MARKERS lets a counted few through
