@@ -329,3 +329,11 @@ are ideal, so hold figures there are only a sanity check.
      - 0
      - 0
      - 6,406.5 cells in 105,293.0
+   * - `det_top_route_8 <det_top_route_8.rst>`_
+     - the top of the current RTL (start requests, announced det_clk reset) from synthesis with make signoff: global route's first repair round stopped in the router (GRT-0183) and the stage repaired on placement parasitics; detailed route 0 markers in 45 min; repair stage handed round 1 over to a full reroute and ended not clean after 3 rounds; SIGNOFF FAIL det_top on setup (-38.5 ps, one feeder path of tile 6) and 2 slew pins; the tile repeats release 1.0 bit for bit and signs off, recovered too
+     - -38.5
+     - -38.5
+     - +9.8
+     - 0
+     - 0
+     -

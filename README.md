@@ -15,6 +15,15 @@ window scheduler and a configuration ring. The target is ASAP7 at 850 MHz
 
 ## Targets and results
 
+The current det_top RTL (`492f82a`, design review D3 and D4) is not signed
+off. Its layout (runs/det_top_route_8.rst, flow at `54dca87`) gives SIGNOFF
+FAIL det_top: setup -38.5 ps at SS on one feeder path of tile 6 and two pins
+over the slew limit, with hold +9.8 ps and 27 other checks passing; its
+recovery was not run. signoff/pending lists the misses. det_tile is
+unchanged, rebuilt bit for bit and signed off before and after recovery in
+the same run. The top figures in the table below are those of the earlier
+top RTL, as follows.
+
 Figures come from the run named beside each. The tile's figures come from
 the flow at commit `5f49dbf`, its recovered figures from `413dc20` (the
 tile's repair stage was rebuilt at `6f25aa5` and gave the same database bit
@@ -70,14 +79,21 @@ SIGNOFF PASS (runs/det_top_route_mend.rst).
 
 The RTL is frozen at commit `a92731e` (runs/rtl_freeze.rst). From there on
 an RTL change needs a reason from a report, a review finding or a failing
-test, and its run record names it.
+test, and its run record names it. det_top's RTL changed once since, at
+`492f82a`, for design review D3 and D4: a window's first three words are
+served before every other read, and a det_clk reset stays announced to the
+ring stations until the ring side has echoed it (runs/det_top_route_8.rst).
+det_tile's RTL is unchanged.
 
 Closed:
 
 - The specification, interface, design review and integration notes (doc/),
   the bit-exact model, the full RTL at L = 3 and the system testbench, whose
-  ten runs pass on the RTL and on both levels' synthesized and final
-  netlists from all-ones and random starts.
+  twelve runs pass on the RTL (the ten runs of release 1.0.1 also passed on
+  both levels' synthesized and final netlists from all-ones and random
+  starts).
+- Flat timing fails on a worst slack, or a worst slack across a tile pin,
+  below zero, and `make test-flat-timing` shows it on violating paths.
 - det_tile through scan, clock tree, routing, the post-route repair stage,
   fill, GDS and its views for the top, and a full `signoff run
   signoff/det_tile.toml` with SIGNOFF PASS in func and shift at every
@@ -178,8 +194,22 @@ Open:
 - The top reads fakeram LEFs with the supply rail ends cut back and the
   obstructions opened 0.2 um around the pins, which a real SRAM would have
   to allow (Integration Notes, SRAM macros).
-- Mutants that survive (three of the top's draw, one of the tile's) are
-  listed with their arguments in tests/cases/README.md.
+- Mutants that survive (four of the top's draw, among them 92, the
+  stations' armed flag reset to 1, which no input allowed by the Interface
+  shows; one of the tile's) are listed with their arguments in
+  tests/cases/README.md.
+- The start budget of a window is derived in the specification (Feeders)
+  for the first three words, but three requests with less slack than a
+  steady one have no proof: the previous window's last request, the fourth
+  word of a window whose first step takes lane 4, and a word fetched as soon
+  as it is written after an input gap (design review E1 to E3). They rest on
+  the bench, whose R2 assertion never fires in the twelve runs, and on the
+  review's cycle model (about 200,000 cases, at least 1 cycle to spare).
+- Global route's first repair round stops inside the router (GRT-0183) on
+  some placements, always on a scan hop between the strip and the channel
+  between the tile rows. The stage then repairs on placement parasitics and
+  routes again in full (flow/det_top/global_route.tcl), which the current
+  top needed; the cause inside the router is not known.
 
 Not checked by sign-off, as its notes on the top say (det_top_signoff_5,
 release_1_0):
@@ -192,7 +222,8 @@ release_1_0):
   a proof.
 
 signoff/pending lists every miss that sign-off or the project's scripts
-still find on a level's database with its figure; it is empty now.
+still find on a level's database with its figure: setup, slew and flat
+timing of the current top.
 
 ## Using the repository
 
@@ -235,7 +266,11 @@ top's layout, and each step waits for the files and sign-off folders it
 reads. The longest chain (tile layout, top layout, top sign-off, top
 recovery, its sign-off, flat timing on the recovered levels) took 4 hours
 on 15 cores in the release run. Stages are
-redone when the content of their inputs changes, not their dates. After
+redone when the content of their inputs changes, not their dates. The top's
+global route stage repairs on global-route parasitics; where the router stops
+in a repair round (GRT-0183), the stage exits with status 76 and make runs it
+again with the repair on placement parasitics and one full global route after
+it (5_1_grt_stopped.log keeps the stopped run's log). After
 detailed routing, each level passes a repair stage (`make tile-route-eco`,
 `make top-route-eco`) that extracts the routed database, mends slew, setup
 and (at the top) hold on the extracted wires, clocks a register that misses
