@@ -8,7 +8,7 @@ read_lef $tile_lef
 foreach corner $clock_corners {
     read_liberty -corner $corner $tile_views/det_tile_$corner.lib
 }
-read_db $build_dir/5_2_eco.odb
+read_db $build_dir/5_3_mend.odb
 set ::clock_tree_built 1
 read_constraints constraints/det_top.func.sdc
 set_propagated_clock [all_clocks]

@@ -1,6 +1,6 @@
 .PHONY: top-views top-floorplan top-place top-route-check top-picture top-place-early
 .PHONY: top-check test-top-floorplan-check
-.PHONY: top-cts top-grt top-route top-route-eco top-final top-route-picture
+.PHONY: top-cts top-grt top-route top-route-eco top-mend top-final top-route-picture
 
 TOP_VIEWS := $(TOP)/early_views
 TOP_SCRIPTS := flow/det_top/setup.tcl flow/det_top/scan.tcl $(COMMON)
@@ -84,6 +84,7 @@ top-cts: $(TOP)/4_cts.odb
 top-grt: $(TOP)/5_1_grt.odb
 top-route: $(TOP)/5_route.odb
 top-route-eco: $(TOP)/5_2_eco.odb
+top-mend: $(TOP)/5_3_mend.odb
 top-final: $(TOP)/6_final.odb
 
 $(TOP)/4_cts.stamp: $(TOP)/3_place.odb $(TOP_TILE_LEF) $(TOP_TILE_LIBS) FORCE
@@ -127,8 +128,19 @@ $(TOP)/5_2_eco.stamp: $(TOP)/5_route.odb FORCE
 $(TOP)/5_2_eco.odb: $(TOP)/5_2_eco.stamp
 	THREADS=$(TOP_ROUTE_THREADS) flow/common/eco_stage.sh $(TOP)/5_2_eco flow/det_top/eco.tcl $(OPENROAD)
 
+# Repeaters on the repaired database for the nets whose routed wire is long
+# (flow/common/route_mend.tcl), with an incremental detailed route in each
+# round, so it takes the routing thread count too
+$(TOP)/5_3_mend.stamp: $(TOP)/5_2_eco.odb FORCE
+	@$(STAMP) $@ $< $(TOP_TILE_LEF) $(TOP_TILE_LIBS) flow/det_top/mend.tcl flow/common/route_mend.tcl \
+		flow/common/route_eco.tcl flow/common/eco_stage.sh constraints/det_top.func.sdc $(TOP_STAGE_SCRIPTS) \
+		-- "$(OPENROAD_VERSION)" $(TOP_ROUTE_THREADS)
+
+$(TOP)/5_3_mend.odb: $(TOP)/5_3_mend.stamp
+	THREADS=$(TOP_ROUTE_THREADS) flow/common/eco_stage.sh $(TOP)/5_3_mend flow/det_top/mend.tcl $(OPENROAD)
+
 # The GDS takes the tile's own, so the tile's final stage comes first
-$(TOP)/6_final.stamp: $(TOP)/5_2_eco.odb $(TILE)/6_final.gds FORCE
+$(TOP)/6_final.stamp: $(TOP)/5_3_mend.odb $(TILE)/6_final.gds FORCE
 	@$(STAMP) $@ $< $(TILE)/6_final.gds $(TOP_TILE_LEF) $(TOP_TILE_LIBS) flow/det_top/final.tcl \
 		constraints/det_top.func.sdc $(TOP_STAGE_SCRIPTS) -- "$(OPENROAD_VERSION)" $(TOP_THREADS) "$(KLAYOUT_VERSION)"
 
