@@ -363,6 +363,17 @@ proc mend_setup {corner margin min_length_um buffer areas channel} {
 # nets for slew and setup, mends hold on the extracted wires as the repair
 # stage does, places the new cells with every other cell locked, routes the
 # changed nets and measures again.
+#
+# A round in a session that read its wires from the database does not route
+# incrementally: it hands over to a new session that routes every net from
+# its guides (eco_request_reroute), and the later rounds route incrementally
+# in that session. On det_top_route_8 each route of a session that had read
+# its wires stopped on a pin without an access point, in cells far from any
+# change: round 1 of the repair stage, round 1 of this stage, and a route of
+# two changed nets in a session of its own, which met 462 violations on the
+# read wires in its first pass and stopped in its second. Each route in a
+# session whose router had routed every net itself ended with no marker
+# (rounds 2 and 3 of the repair stage, round 2 of this stage).
 proc mend_routed {prefix args} {
     sta::parse_key_args "mend_routed" args \
         keys {-corners -setup_corner -hold_corner -setup_margin -hold_margin -rounds -buffer -hold_buffer
@@ -377,7 +388,8 @@ proc mend_routed {prefix args} {
     set marker_passes [expr {[info exists keys(-marker_passes)] ? $keys(-marker_passes) : 3}]
     set reroute_iterations [expr {[info exists keys(-reroute_iterations)] ? $keys(-reroute_iterations) : 20}]
     set areas [mend_legal_areas]
-    if {[info exists keys(-resume)]} {
+    set own_routes [info exists keys(-resume)]
+    if {$own_routes} {
         foreach key {round added resized start} {
             if {![dict exists $keys(-resume) $key]} {
                 error "mend_routed: the resumed state has no $key"
@@ -444,6 +456,10 @@ proc mend_routed {prefix args} {
             }
         }
         puts "round $round: $added cells added, $resized resized, [llength $changed] nets changed, $cleared routed nets cleared"
+        if {!$own_routes} {
+            eco_request_reroute $prefix $round $added $resized $start $channel \
+                "this session read its wires from the database"
+        }
         lassign [eco_route $prefix $round {}] status access_pins
         if {[llength $access_pins]} {
             puts $channel "round $round access_pins [llength $access_pins]: [lrange $access_pins 0 9]"

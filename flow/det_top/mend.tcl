@@ -31,13 +31,15 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use_cells
 
 # MEND
-# The repair stage's slew buffer serves as the repeater. A stage of a setup
+# Four rounds: the first routes every net again (flow/common/route_mend.tcl,
+# ROUNDS), and on det_top_route_8 the nets that it left over the slew limit
+# took two more. The repair stage's slew buffer serves as the repeater. A stage of a setup
 # path is split when its wire is over 100 um: inside a band or a channel the
 # feeder and ring paths run under 60 um between cells, and a crossing of a
 # tile row takes at least its 74 um height. Hold is mended here only below
 # 3 ps, so that the endpoints that the repair stage left between 3 ps and its
 # own 10 ps margin (the worst at +9.8 ps on det_top_route_8) get no new cells.
-set mend_rounds 2
+set mend_rounds 4
 set mend_buffer BUFx4f_ASAP7_75t_R
 set mend_min_length_um 100
 set mend_setup_margin_ps 5
