@@ -337,3 +337,11 @@ are ideal, so hold figures there are only a sanity check.
      - 0
      - 0
      -
+   * - `det_top_route_9 <det_top_route_9.rst>`_
+     - a mend stage on det_top_route_8's repaired top: repeaters placed by distance along the routed wire on nets that climb the column channels; a session that read its wires reroutes every net at once; clean after round 3 with 15 repeaters; SIGNOFF PASS det_top (det_top_signoff_6), flat timing, scan shift and targets pass; recovery not run
+     - +7.5
+     - 0
+     - +9.3
+     - 0
+     - 0
+     -

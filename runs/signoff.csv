@@ -35,19 +35,19 @@ det_top,bench_latency_cycles,143
 det_top,bench_llr_per_kcycle,6000
 det_top,bench_traffic_end_ns,57134
 det_top,bench_traffic_start_ns,54274
-det_top,cell_area_um2,6338.23
+det_top,cell_area_um2,6339.98
 det_top,core_area_um2,105293
 det_top,die_area_um2,106770
 det_top,excepted_endpoints,908
 det_top,exceptions,18
-det_top,hold_slack_ns,0.009798
+det_top,hold_slack_ns,0.009347
 det_top,max_delays_ns,11.176
 det_top,period_ns,1.176
-det_top,power_mw,66.0078
-det_top,setup_slack_ns,-0.038465
+det_top,power_mw,66.0071
+det_top,setup_slack_ns,0.007496
 det_top,synth_cells,38635
 det_top,timed_endpoints,32706
-det_top,wire_length_um,491576
+det_top,wire_length_um,491420
 det_top-eco,bench_latency_cycles,143
 det_top-eco,bench_llr_per_kcycle,6000
 det_top-eco,bench_traffic_end_ns,57134

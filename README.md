@@ -15,14 +15,19 @@ window scheduler and a configuration ring. The target is ASAP7 at 850 MHz
 
 ## Targets and results
 
-The current det_top RTL (`492f82a`, design review D3 and D4) is not signed
-off. Its layout (runs/det_top_route_8.rst, flow at `54dca87`) gives SIGNOFF
-FAIL det_top: setup -38.5 ps at SS on one feeder path of tile 6 and two pins
-over the slew limit, with hold +9.8 ps and 27 other checks passing; its
-recovery was not run. signoff/pending lists the misses. det_tile is
-unchanged, rebuilt bit for bit and signed off before and after recovery in
-the same run. The top figures in the table below are those of the earlier
-top RTL, as follows.
+The current det_top RTL (`492f82a`, design review D3 and D4) is signed off
+before leakage recovery: its top (runs/det_top_route_9.rst, flow at
+`12b2935`) gives SIGNOFF PASS det_top (det_top_signoff_6, 29 checks; setup
++7.5 ps at SS, hold +9.3 ps at FF, no slew pin over the limit), and flat
+timing across both levels, scan shift through all 17 chains, the targets and
+the four-state reset simulation pass on it. It is det_top_route_8's layout
+with a mend stage after the repair stage, which puts repeaters on the nets
+that climb the column channels between the tiles. Not run on it: the top's
+leakage recovery, det_top-eco's sign-off and `make views`; the recovered top
+and the hand-off views in the rows below are the earlier top RTL's. det_tile
+is unchanged, rebuilt bit for bit and signed off before and after recovery.
+Rows that name det_top_signoff_6 or det_top_route_9 are the current top's;
+the other top figures below are those of the earlier top RTL, as follows.
 
 Figures come from the run named beside each. The tile's figures come from
 the flow at commit `5f49dbf`, its recovered figures from `413dc20` (the
@@ -54,8 +59,8 @@ SIGNOFF PASS (runs/det_top_route_mend.rst).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| det_clk setup at SS (0.63 V, 100 C), 5% OCV, 35 ps uncertainty | 1.176 ns, WNS >= 0 | tile +91.4 ps (recovered +91.4 ps); top +5.8 ps; flat across both levels +5.8 ps, +367.4 ps across a tile pin | det_tile_signoff_5, det_tile_eco_1, det_top_signoff_5 |
-| hold at FF, 8 ps uncertainty | >= 0 | tile +8.6 ps (recovered +11.9 ps); top +6.8 ps; flat +6.8 ps, +13.2 ps across a tile pin, in func and shift | det_tile_signoff_5, det_tile_eco_1, det_top_signoff_5 |
+| det_clk setup at SS (0.63 V, 100 C), 5% OCV, 35 ps uncertainty | 1.176 ns, WNS >= 0 | tile +91.4 ps (recovered +91.4 ps); top +7.5 ps; flat across both levels +7.5 ps, +403.7 ps across a tile pin (earlier RTL's recovered top +5.8 ps) | det_tile_signoff_5, det_tile_eco_1, det_top_signoff_6, det_top_route_9 |
+| hold at FF, 8 ps uncertainty | >= 0 | tile +8.6 ps (recovered +11.9 ps); top +9.3 ps; flat +9.3 ps, +10.1 ps across a tile pin, in func and shift | det_tile_signoff_5, det_tile_eco_1, det_top_signoff_6, det_top_route_9 |
 | throughput | >= 6000 LLRs per 1000 det_clk cycles | 6000 (also in every sign-off run) | rtl_freeze, det_tile_signoff_5 |
 | latency, sample to LLR | <= 160 det_clk cycles | 143 (every run) | rtl_freeze |
 | tile size | about 28,000 cells | 28,999 logic cells at L = 3 (31,360 placed) | det_tile_signoff_5 |
@@ -64,16 +69,16 @@ SIGNOFF PASS (runs/det_top_route_mend.rst).
 | die area | at most 7,600 um2 tile, 108,000 um2 top | 7,540.5 um2 (101.92 x 73.99 um); 106,770 um2 (sign-off's goal check) | det_tile_signoff_5, det_top_signoff_5 |
 | channels between tiles | <= 10 um | 9.97 to 9.98 um between tiles, 9.91 um above the SRAM strip | det_top_signoff_5 (own script) |
 | routing layers | tile M1-M6, top M1-M7, power M7-M9 | tile routed on M2-M6; top routed on M2-M7, no router marker and no open net | det_tile_signoff_5, det_top_signoff_5 |
-| static IR drop | 0.6% tile, 2.4% top | tile 0.150% at 3.04 mW (recovered 0.149% at 2.90 mW); top 0.64% (4.5 mV) at 66.3 mW on the bump plan | det_tile_signoff_5, det_tile_eco_1, det_top_signoff_5 |
-| clock insertion and skew | top registers at about 640 ps at SS (tile pins leading by the tile's 245 ps), at most 700 ps, every register within 58.8 ps of the mean | tile: 252.1 ps mean, port registers within 16.4 ps. Top: 610.4 / 649.0 / 692.5 ps at SS, every register within 43.5 ps of the mean (own script, with 6 registers' groups clocked later by the repair stage), port registers within 20.9 ps (sign-off), clock slew 54.8 ps at TT | det_tile_signoff_5, det_top_signoff_5 |
-| slew | <= 320 ps data, 60 ps clock | tile passes (clock 18.0 ps at TT); top passes (0 pins over, worst 319 ps at SS; 133 over on det_top_signoff_3) | det_tile_signoff_5, det_top_signoff_5 |
+| static IR drop | 0.6% tile, 2.4% top | tile 0.150% at 3.04 mW (recovered 0.149% at 2.90 mW); top 0.57% (3.98 mV) at 66.0 mW on the bump plan | det_tile_signoff_5, det_tile_eco_1, det_top_signoff_6 |
+| clock insertion and skew | top registers at about 640 ps at SS (tile pins leading by the tile's 245 ps), at most 700 ps, every register within 58.8 ps of the mean | tile: 252.1 ps mean, port registers within 16.4 ps. Top: 598.5 / 639.9 / 676.7 ps at SS, every register within 41.4 ps of the mean (own script), port registers within 38.1 ps (sign-off), clock slew 38.4 ps at TT | det_tile_signoff_5, det_top_signoff_6, det_top_route_9 |
+| slew | <= 320 ps data, 60 ps clock | tile passes (clock 18.0 ps at TT); top passes (0 pins over, worst 318.9 ps at SS; clock 38.4 ps at TT) | det_tile_signoff_5, det_top_signoff_6 |
 | Vt mix after recovery | SLVT <= 25%, RVT >= 30% of cells | tile recovered: SLVT 0.2%, RVT 90.7% (23.0% and 58.8% before); top recovered: SLVT 1.3%, RVT 91.5% (7.6% and 64.9% before) | det_tile_eco_1, det_top_eco_1 (own script) |
 | leakage at TT after recovery | tile at most 0.015 mW, top at most 0.80 mW (planned, typical-only SRAMs) | tile 0.0115 mW (0.109 mW before, det_tile_signoff_4's layout); top 0.796 mW by sign-off (0.852 mW before), which rests mostly on the SRAMs' typical-only views and is an estimate | det_tile_eco_1, det_top_eco_1 |
 | mutants | 26 of 30, 14 of 20 | 27 of 30, 20 of 20 (top draw); 30 of 30, 19 of 20 (tile draw, with the tile testbench) | det_top_signoff_3, det_tile_signoff_5 |
 | coverage | 90% lines and branches | 99.28% lines, 99.22% branches | det_top_signoff_3 |
-| scan shift, every chain | passes | tile 2 of 2 chains (recovered 2 of 2); top 17 of 17 chains (recovered 17 of 17) | det_tile_signoff_5, det_tile_eco_1, det_top_signoff_5, det_top_eco_1, release_1_0 |
-| four-state reset | no control output unknown after reset | passes | rtl_freeze, release_1_0 |
-| sign-off | SIGNOFF PASS at both levels | det_tile SIGNOFF PASS, recovered det_tile-eco SIGNOFF PASS; det_top SIGNOFF PASS (29 checks), recovered det_top-eco SIGNOFF PASS (30 checks, 24 frozen items kept) | det_tile_signoff_5, det_tile_eco_1, det_top_signoff_5, det_top_eco_1, release_1_0 |
+| scan shift, every chain | passes | tile 2 of 2 chains (recovered 2 of 2); top 17 of 17 chains (earlier RTL's recovered top 17 of 17) | det_tile_signoff_5, det_tile_eco_1, det_top_route_9, det_top_eco_1, release_1_0 |
+| four-state reset | no control output unknown after reset | passes | rtl_freeze, release_1_0, det_top_route_9 |
+| sign-off | SIGNOFF PASS at both levels | det_tile SIGNOFF PASS, recovered det_tile-eco SIGNOFF PASS; det_top SIGNOFF PASS (29 checks) on the current RTL; recovered det_top-eco SIGNOFF PASS (30 checks, 24 frozen items kept) on the earlier top RTL only, not run on the current one | det_tile_signoff_5, det_tile_eco_1, det_top_signoff_6, det_top_eco_1, release_1_0 |
 
 ## What is closed and what is open
 
@@ -82,11 +87,17 @@ an RTL change needs a reason from a report, a review finding or a failing
 test, and its run record names it. det_top's RTL changed once since, at
 `492f82a`, for design review D3 and D4: a window's first three words are
 served before every other read, and a det_clk reset stays announced to the
-ring stations until the ring side has echoed it (runs/det_top_route_8.rst).
+ring stations until the ring side has echoed it (runs/det_top_route_8.rst,
+runs/det_top_route_9.rst).
 det_tile's RTL is unchanged.
 
 Closed:
 
+- The top of the current RTL (runs/det_top_route_9.rst): det_top_route_8's
+  repaired top with the mend stage (5_3_mend), which splits nets at the
+  point balanced along their routed wire; clean after round 3 with 15
+  repeaters, SIGNOFF PASS det_top (det_top_signoff_6), and flat timing,
+  scan shift, the targets and the four-state simulation pass on it.
 - The specification, interface, design review and integration notes (doc/),
   the bit-exact model, the full RTL at L = 3 and the system testbench, whose
   twelve runs pass on the RTL (the ten runs of release 1.0.1 also passed on
@@ -159,6 +170,15 @@ Closed:
 
 Open:
 
+- The current top's leakage recovery, det_top-eco's sign-off, its own
+  checks and `make views` have not run; the signed-off recovered top and
+  the hand-off views are the earlier top RTL's (release 1.0.1), so the
+  delivered RTL and the recovered GDS differ. `make signoff` runs them.
+- Every detailed route in a session that read its wires from the database
+  has stopped on a pin without an access point, in cells far from any
+  change (runs/det_top_route_9.rst). The repair and mend stages therefore
+  route every net again in a new session, which moves the long wires; the
+  cause inside the router is not known.
 - The top's setup margin at sign-off is +5.8 ps, resting on six register
   groups clocked later by the repair stage; the aim of about +20 ps with no
   useful skew after detailed route is not reached. The worst paths run from
@@ -190,7 +210,10 @@ Open:
   checkout's (runs/det_top_route_folder.rst), each with SIGNOFF PASS.
 - The repair stage chooses a repeater's site by Manhattan distance, not by
   distance along the wire, and judges a setup swap on the wires before the
-  swapped cell is rerouted (runs/det_top_route_6.rst).
+  swapped cell is rerouted (runs/det_top_route_6.rst). The top's mend stage
+  after it places its repeaters along the wire (runs/det_top_route_9.rst);
+  the repair stage itself is unchanged, since the tile's databases rest on
+  it.
 - The top reads fakeram LEFs with the supply rail ends cut back and the
   obstructions opened 0.2 um around the pins, which a real SRAM would have
   to allow (Integration Notes, SRAM macros).
@@ -285,7 +308,12 @@ them all and goes on with the rounds, because the router keeps its own copy
 of the design from one call to the next within a session
 (flow/common/eco_stage.sh starts up to three such sessions; `make
 test-eco-stage` shows it stopping on bad hand-overs). Markers left after
-that route stop the stage. `make pin-table`
+that route stop the stage. At the top a mend stage follows (`make
+top-mend`, flow/det_top/mend.tcl): up to four rounds that split nets over
+the slew limit, and setup paths under 5 ps with a stage over 100 um of
+wire, by a repeater at the point balanced along the routed wire; its first
+round hands over to a new session that routes every net, since routes in a
+session that read its wires have stopped on DRT-1231. `make pin-table`
 writes the top's pin order for the integration notes from the placed
 floorplan (`make test-pin-table` shows it failing on a pin off the edges). `make top-unit-sizes` counts the top's cells by
 unit. Detailed routing runs at 12 threads
