@@ -345,3 +345,11 @@ are ideal, so hold figures there are only a sanity check.
      - 0
      - 0
      -
+   * - `det_top_eco_2 <det_top_eco_2.rst>`_
+     - leakage recovery of det_top_route_9's top: 13,256 Vt swaps, SLVT 8.5% -> 1.5%, RVT 64.2% -> 90.7%, standard-cell leakage 0.0636 -> 0.0191 mW (total 0.7925 mW, an estimate on typical-only SRAM views); SIGNOFF PASS det_top-eco (30 checks, 24 frozen items kept); flat timing, scan shift, targets and make views pass
+     - +7.5
+     - 0
+     - +10.1
+     - 0
+     - 0
+     -

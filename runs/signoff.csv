@@ -52,16 +52,16 @@ det_top-eco,bench_latency_cycles,143
 det_top-eco,bench_llr_per_kcycle,6000
 det_top-eco,bench_traffic_end_ns,57134
 det_top-eco,bench_traffic_start_ns,54274
-det_top-eco,cell_area_um2,6406.99
+det_top-eco,cell_area_um2,6339.98
 det_top-eco,core_area_um2,105293
 det_top-eco,die_area_um2,106770
-det_top-eco,excepted_endpoints,904
+det_top-eco,excepted_endpoints,908
 det_top-eco,exceptions,18
-det_top-eco,hold_slack_ns,0.009181
+det_top-eco,hold_slack_ns,0.01007
 det_top-eco,max_delays_ns,11.176
 det_top-eco,period_ns,1.176
-det_top-eco,power_mw,64.935
-det_top-eco,setup_slack_ns,0.005836
-det_top-eco,synth_cells,38609
-det_top-eco,timed_endpoints,32590
-det_top-eco,wire_length_um,498906
+det_top-eco,power_mw,64.6404
+det_top-eco,setup_slack_ns,0.00749
+det_top-eco,synth_cells,38635
+det_top-eco,timed_endpoints,32706
+det_top-eco,wire_length_um,491420

@@ -16,18 +16,22 @@ window scheduler and a configuration ring. The target is ASAP7 at 850 MHz
 ## Targets and results
 
 The current det_top RTL (`492f82a`, design review D3 and D4) is signed off
-before leakage recovery: its top (runs/det_top_route_9.rst, flow at
-`12b2935`) gives SIGNOFF PASS det_top (det_top_signoff_6, 29 checks; setup
-+7.5 ps at SS, hold +9.3 ps at FF, no slew pin over the limit), and flat
-timing across both levels, scan shift through all 17 chains, the targets and
-the four-state reset simulation pass on it. It is det_top_route_8's layout
+before and after leakage recovery. Its top (runs/det_top_route_9.rst, flow
+at `12b2935`) gives SIGNOFF PASS det_top (det_top_signoff_6, 29 checks;
+setup +7.5 ps at SS, hold +9.3 ps at FF, no slew pin over the limit), and
+its recovery (runs/det_top_eco_2.rst) gives SIGNOFF PASS det_top-eco (30
+checks; +7.5 / +10.1 ps, 0.7925 mW leakage at TT, an estimate on the
+typical-only SRAM views). Flat timing across both levels, scan shift
+through all 17 chains and the targets pass before and after recovery, the
+four-state reset simulation passes, and `make views` wrote the hand-off
+views from the recovered databases. The top is det_top_route_8's layout
 with a mend stage after the repair stage, which puts repeaters on the nets
-that climb the column channels between the tiles. Not run on it: the top's
-leakage recovery, det_top-eco's sign-off and `make views`; the recovered top
-and the hand-off views in the rows below are the earlier top RTL's. det_tile
-is unchanged, rebuilt bit for bit and signed off before and after recovery.
-Rows that name det_top_signoff_6 or det_top_route_9 are the current top's;
-the other top figures below are those of the earlier top RTL, as follows.
+that climb the column channels between the tiles. These runs are separate
+make steps in one build, not one `make signoff` from a clean checkout.
+det_tile is unchanged, rebuilt bit for bit and signed off before and after
+recovery. Rows that name det_top_signoff_6, det_top_route_9 or
+det_top_eco_2 are the current top's; the other top figures below are those
+of the earlier top RTL, as follows.
 
 Figures come from the run named beside each. The tile's figures come from
 the flow at commit `5f49dbf`, its recovered figures from `413dc20` (the
@@ -59,8 +63,8 @@ SIGNOFF PASS (runs/det_top_route_mend.rst).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| det_clk setup at SS (0.63 V, 100 C), 5% OCV, 35 ps uncertainty | 1.176 ns, WNS >= 0 | tile +91.4 ps (recovered +91.4 ps); top +7.5 ps; flat across both levels +7.5 ps, +403.7 ps across a tile pin (earlier RTL's recovered top +5.8 ps) | det_tile_signoff_5, det_tile_eco_1, det_top_signoff_6, det_top_route_9 |
-| hold at FF, 8 ps uncertainty | >= 0 | tile +8.6 ps (recovered +11.9 ps); top +9.3 ps; flat +9.3 ps, +10.1 ps across a tile pin, in func and shift | det_tile_signoff_5, det_tile_eco_1, det_top_signoff_6, det_top_route_9 |
+| det_clk setup at SS (0.63 V, 100 C), 5% OCV, 35 ps uncertainty | 1.176 ns, WNS >= 0 | tile +91.4 ps (recovered +91.4 ps); top +7.5 ps; flat across both levels +7.5 ps, +403.7 ps across a tile pin (recovered +7.5 ps) | det_tile_signoff_5, det_tile_eco_1, det_top_signoff_6, det_top_route_9, det_top_eco_2 |
+| hold at FF, 8 ps uncertainty | >= 0 | tile +8.6 ps (recovered +11.9 ps); top +9.3 ps (recovered +10.1 ps); flat +9.3 ps, +10.1 ps across a tile pin, in func and shift (recovered +10.1 / +13.0 ps) | det_tile_signoff_5, det_tile_eco_1, det_top_signoff_6, det_top_route_9, det_top_eco_2 |
 | throughput | >= 6000 LLRs per 1000 det_clk cycles | 6000 (also in every sign-off run) | rtl_freeze, det_tile_signoff_5 |
 | latency, sample to LLR | <= 160 det_clk cycles | 143 (every run) | rtl_freeze |
 | tile size | about 28,000 cells | 28,999 logic cells at L = 3 (31,360 placed) | det_tile_signoff_5 |
@@ -72,13 +76,13 @@ SIGNOFF PASS (runs/det_top_route_mend.rst).
 | static IR drop | 0.6% tile, 2.4% top | tile 0.150% at 3.04 mW (recovered 0.149% at 2.90 mW); top 0.57% (3.98 mV) at 66.0 mW on the bump plan | det_tile_signoff_5, det_tile_eco_1, det_top_signoff_6 |
 | clock insertion and skew | top registers at about 640 ps at SS (tile pins leading by the tile's 245 ps), at most 700 ps, every register within 58.8 ps of the mean | tile: 252.1 ps mean, port registers within 16.4 ps. Top: 598.5 / 639.9 / 676.7 ps at SS, every register within 41.4 ps of the mean (own script), port registers within 38.1 ps (sign-off), clock slew 38.4 ps at TT | det_tile_signoff_5, det_top_signoff_6, det_top_route_9 |
 | slew | <= 320 ps data, 60 ps clock | tile passes (clock 18.0 ps at TT); top passes (0 pins over, worst 318.9 ps at SS; clock 38.4 ps at TT) | det_tile_signoff_5, det_top_signoff_6 |
-| Vt mix after recovery | SLVT <= 25%, RVT >= 30% of cells | tile recovered: SLVT 0.2%, RVT 90.7% (23.0% and 58.8% before); top recovered: SLVT 1.3%, RVT 91.5% (7.6% and 64.9% before) | det_tile_eco_1, det_top_eco_1 (own script) |
-| leakage at TT after recovery | tile at most 0.015 mW, top at most 0.80 mW (planned, typical-only SRAMs) | tile 0.0115 mW (0.109 mW before, det_tile_signoff_4's layout); top 0.796 mW by sign-off (0.852 mW before), which rests mostly on the SRAMs' typical-only views and is an estimate | det_tile_eco_1, det_top_eco_1 |
+| Vt mix after recovery | SLVT <= 25%, RVT >= 30% of cells | tile recovered: SLVT 0.2%, RVT 90.7% (23.0% and 58.8% before); top recovered: SLVT 1.5%, RVT 90.7% (8.5% and 64.2% before) | det_tile_eco_1, det_top_eco_2 (own script) |
+| leakage at TT after recovery | tile at most 0.015 mW, top at most 0.80 mW (planned, typical-only SRAMs) | tile 0.0115 mW (0.109 mW before, det_tile_signoff_4's layout); top 0.7925 mW by the recovery's report_power (0.8370 mW before; the earlier top RTL's recovery read 0.796 mW by sign-off), which rests mostly on the SRAMs' typical-only views and is an estimate | det_tile_eco_1, det_top_eco_2, det_top_eco_1 |
 | mutants | 26 of 30, 14 of 20 | 27 of 30, 20 of 20 (top draw); 30 of 30, 19 of 20 (tile draw, with the tile testbench) | det_top_signoff_3, det_tile_signoff_5 |
 | coverage | 90% lines and branches | 99.28% lines, 99.22% branches | det_top_signoff_3 |
-| scan shift, every chain | passes | tile 2 of 2 chains (recovered 2 of 2); top 17 of 17 chains (earlier RTL's recovered top 17 of 17) | det_tile_signoff_5, det_tile_eco_1, det_top_route_9, det_top_eco_1, release_1_0 |
+| scan shift, every chain | passes | tile 2 of 2 chains (recovered 2 of 2); top 17 of 17 chains (recovered 17 of 17) | det_tile_signoff_5, det_tile_eco_1, det_top_route_9, det_top_eco_2 |
 | four-state reset | no control output unknown after reset | passes | rtl_freeze, release_1_0, det_top_route_9 |
-| sign-off | SIGNOFF PASS at both levels | det_tile SIGNOFF PASS, recovered det_tile-eco SIGNOFF PASS; det_top SIGNOFF PASS (29 checks) on the current RTL; recovered det_top-eco SIGNOFF PASS (30 checks, 24 frozen items kept) on the earlier top RTL only, not run on the current one | det_tile_signoff_5, det_tile_eco_1, det_top_signoff_6, det_top_eco_1, release_1_0 |
+| sign-off | SIGNOFF PASS at both levels | det_tile SIGNOFF PASS, recovered det_tile-eco SIGNOFF PASS; det_top SIGNOFF PASS (29 checks), recovered det_top-eco SIGNOFF PASS (30 checks, 24 frozen items kept) | det_tile_signoff_5, det_tile_eco_1, det_top_signoff_6, det_top_eco_2 |
 
 ## What is closed and what is open
 
@@ -97,7 +101,10 @@ Closed:
   repaired top with the mend stage (5_3_mend), which splits nets at the
   point balanced along their routed wire; clean after round 3 with 15
   repeaters, SIGNOFF PASS det_top (det_top_signoff_6), and flat timing,
-  scan shift, the targets and the four-state simulation pass on it.
+  scan shift, the targets and the four-state simulation pass on it. Its
+  leakage recovery (runs/det_top_eco_2.rst): 13,256 Vt swaps, SLVT 8.5% ->
+  1.5%, RVT 64.2% -> 90.7%, SIGNOFF PASS det_top-eco, flat timing, scan
+  shift and targets pass, and `make views` wrote the hand-off views.
 - The specification, interface, design review and integration notes (doc/),
   the bit-exact model, the full RTL at L = 3 and the system testbench, whose
   twelve runs pass on the RTL (the ten runs of release 1.0.1 also passed on
@@ -170,10 +177,10 @@ Closed:
 
 Open:
 
-- The current top's leakage recovery, det_top-eco's sign-off, its own
-  checks and `make views` have not run; the signed-off recovered top and
-  the hand-off views are the earlier top RTL's (release 1.0.1), so the
-  delivered RTL and the recovered GDS differ. `make signoff` runs them.
+- The current top's results come from separate make steps in one build
+  (runs/det_top_route_9.rst, runs/det_top_eco_2.rst); a `make signoff`
+  from a clean checkout of the current flow has not run, and its top
+  placement has differed between folders before.
 - Every detailed route in a session that read its wires from the database
   has stopped on a pin without an access point, in cells far from any
   change (runs/det_top_route_9.rst). The repair and mend stages therefore
