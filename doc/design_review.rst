@@ -337,8 +337,9 @@ on any RTL assertion. "Passes in" names the runs that check an item, and
        from its head register on a band tap to the channel between the tile
        rows on a north tap, -56.1 ps on the first extraction. The repair
        stage now clocks such a register later where its own paths have
-       room, inside the clock targets (det_top_route_7), and det_top_signoff_5
-       passes with +5.8 ps
+       room, inside the clock targets (det_top_route_7). On the current top
+       it clocks five register groups later, and det_top_signoff_6 passes
+       with +7.5 ps
    * - C3
      - Lining each tile pin up by the tile's largest insertion puts the
        tile's flops up to about 60 ps before the top's. A tile output into
@@ -354,8 +355,9 @@ on any RTL assertion. "Passes in" names the runs that check an item, and
        Liberty view.
      - Hold at FF in the top's repair stages and sign-off, and flat timing
        at FF in both modes.
-     - closed: hold +6.8 ps at FF on det_top_signoff_5, and flat timing
-       +6.8 ps in func and shift with +13.2 ps across a tile pin
+     - closed: hold +9.3 ps at FF on det_top_signoff_6, and flat timing
+       +9.3 ps in func and shift with +10.1 ps across a tile pin
+       (det_top_route_9)
    * - C4
      - The target script limited only the latest register, at 700 ps. A
        register at 575 ps passes it and fails sign-off's 58.8 ps port skew,

@@ -1100,7 +1100,7 @@ used for M9, the mesh behaves as a sheet of about 2 ohm per square. Spreading
 9.1 mA from a pad over its 40 um cell drops about 1.4 mV (0.2%), and the M7
 straps add well under 1 mV. This is a hand estimate, not an analysis. Sign-off's
 static IR run on the bump plan later read 0.150% in the tile
-(det_tile_signoff_5) and 0.64% at the top (det_top_signoff_5).
+(det_tile_signoff_5) and 0.57% at the top (det_top_signoff_6).
 
 Leakage recovery
 ----------------
