@@ -119,6 +119,10 @@ Open:
   by the repair stage; the aim of about +20 ps with no useful skew after
   detailed route is not reached. Buses to the upper tiles climb the lower
   row's 10 um column channels, two to three times their pin distance.
+- The mend stage's setup split reads a path's pins in the order that
+  OpenSTA lists them, from the endpoint back to the start, so it pairs each
+  gate's output net with the gate's own input pin; it has split no setup
+  stage in any run. The current top closed without one.
 - The tile's repair stage chooses a repeater's site by Manhattan distance,
   not by distance along the wire; only the top's mend stage places
   repeaters along the wire.
@@ -211,8 +215,9 @@ of the design from one call to the next within a session
 test-eco-stage` shows it stopping on bad hand-overs). Markers left after
 that route stop the stage. At the top a mend stage follows (`make
 top-mend`, flow/det_top/mend.tcl): up to four rounds that split nets over
-the slew limit, and setup paths under 5 ps with a stage over 100 um of
-wire, by a repeater at the point balanced along the routed wire; its first
+the slew limit by a repeater at the point balanced along the routed wire
+(its split of setup paths under 5 ps with a stage over 100 um of wire has
+never acted, see Open); its first
 round hands over to a new session that routes every net, since routes in a
 session that read its wires have stopped on DRT-1231. `make pin-table`
 writes the top's pin order for the integration notes from the placed
